@@ -1,0 +1,19 @@
+// ============================================================================
+// ceq_clkgate.sv : clock gate with scan test enable
+// ============================================================================
+
+module ceq_clkgate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

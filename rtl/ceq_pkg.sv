@@ -1,0 +1,37 @@
+// ============================================================================
+// ceq_pkg.sv : shared sizes and formats of the chip equalizer
+// ============================================================================
+
+package ceq_pkg;
+
+  // Sample and weight formats
+  localparam int SMP_W = 12;
+  localparam int WGT_W = 16;
+
+  // Chip frame and radio timing
+  localparam int SPAN_OFFSETS = 32;
+  localparam int FRAME_CYCLES = 40;
+  localparam int MIN_WORD_GAP = 20;
+  localparam int SLOT_CHIPS   = 2560;
+  localparam int RADIO_CHIPS  = 38400;
+  localparam int SLOTS        = 15;
+  localparam int DECISION_DELAY = 8;
+
+  // Covariance and channel
+  localparam int COV_LAGS     = 16;
+  localparam int COV_ENTRIES  = 250;
+  localparam int COV_SHIFT    = 11;
+  localparam int BATCH_CHIPS  = 16;
+  localparam int BATCH_PERIOD = 20;
+  localparam int BANK_W       = 24;
+
+  // Solver accumulators
+  localparam int SOLVE_ACC_W  = 32;
+
+  // Memories and their BIST fail bits
+  localparam int MEMORIES     = 21;
+
+  // Lane control word, owned by ceq_sched and ceq_lane
+  localparam int LANE_CTL_W   = 16;
+
+endpackage
