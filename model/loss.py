@@ -1,0 +1,272 @@
+# ============================================================================
+# loss.py : fixed-point solver SINR loss against floating LMMSE
+# ============================================================================
+
+import sys
+
+import numpy as np
+
+import solve
+
+try:
+    import est
+except ImportError:
+    est = None
+
+CHIP_NS = 1e9 / 3.84e6
+DECISION_DELAY = 8
+ROLLOFF = 0.22
+SLOT_CHIPS = 2560
+BATCHES = 128
+BATCH_PERIOD = 20
+BATCH_CHIPS = 16
+LAGS = 16
+PILOT_SHARE = 0.1
+RMS_TARGET = 512.0
+
+# Power delay profiles (3GPP TS 25.101, Annex B): delay in ns, power in dB
+CHANNELS = {
+    "static": ([0.0], [0.0]),
+    "pedestrian_a": ([0.0, 110.0, 190.0, 410.0], [0.0, -9.7, -19.2, -22.8]),
+    "vehicular_a": ([0.0, 310.0, 710.0, 1090.0, 1730.0, 2510.0], [0.0, -1.0, -9.0, -10.0, -15.0, -20.0]),
+}
+SNR_DB = [0.0, 10.0, 20.0]
+SEEDS = [1, 2]
+EVAL_SLOTS = 4
+LOSS_BUDGET_DB = 0.1
+
+
+# ----------------------------------------------------------------------------
+# Scrambling code and pilot
+# ----------------------------------------------------------------------------
+
+def scrambling_code(x0, length):
+    """Stand-in of the estimator model's generator, used when est.py is absent."""
+    if est is not None:
+        return est.scrambling_code(x0, length)
+    total = length + 18
+    x = np.zeros(total, dtype=np.int64)
+    y = np.zeros(total, dtype=np.int64)
+    for k in range(18):
+        x[k] = (x0 >> k) & 1
+        y[k] = 1
+    for i in range(total - 18):
+        x[i + 18] = (x[i + 7] + x[i]) & 1
+        y[i + 18] = (y[i + 10] + y[i + 7] + y[i + 5] + y[i]) & 1
+    n = np.arange(length)
+    z_i = (x[n] + y[n]) & 1
+    z_q = (x[n + 4] + x[n + 6] + x[n + 15] + y[n + 5] + y[n + 6] + y[n + 8] + y[n + 9] + y[n + 10]
+           + y[n + 11] + y[n + 12] + y[n + 13] + y[n + 14] + y[n + 15]) & 1
+    return list((1 - 2 * z_i) + 1j * (1 - 2 * z_q))
+
+
+# ----------------------------------------------------------------------------
+# Received samples
+# ----------------------------------------------------------------------------
+
+def raised_cosine(t):
+    t = np.asarray(t, dtype=float)
+    out = np.sinc(t) * np.cos(np.pi * ROLLOFF * t)
+    den = 1.0 - (2.0 * ROLLOFF * t) ** 2
+    near = np.abs(den) < 1e-9
+    return np.where(near, np.pi / 4 * np.sinc(1.0 / (2.0 * ROLLOFF)), out / np.where(near, 1.0, den))
+
+
+def root_raised_cosine_taps(span):
+    t = np.arange(-span * 2, span * 2 + 1) / 2.0
+    out = np.zeros(t.shape)
+    b = ROLLOFF
+    for k, tk in enumerate(t):
+        if abs(tk) < 1e-12:
+            out[k] = 1.0 - b + 4.0 * b / np.pi
+        elif abs(abs(tk) - 1.0 / (4.0 * b)) < 1e-9:
+            out[k] = b / np.sqrt(2) * ((1 + 2 / np.pi) * np.sin(np.pi / (4 * b)) + (1 - 2 / np.pi) * np.cos(np.pi / (4 * b)))
+        else:
+            out[k] = (np.sin(np.pi * tk * (1 - b)) + 4 * b * tk * np.cos(np.pi * tk * (1 + b))) / (np.pi * tk * (1 - (4 * b * tk) ** 2))
+    return out / np.sqrt(np.sum(out ** 2))
+
+
+def received(channel, snr_db, rng, first, last):
+    """Samples s_u[n] for chips first..last-1, both antennas, 12-bit."""
+    delays, powers = CHANNELS[channel]
+    margin = 24
+    chips = np.arange(first - margin, last + margin)
+    frame_code = scrambling_code(0, 38400)
+    code = np.array(frame_code)[np.mod(chips, 38400)]
+    pilot_amp = np.sqrt(PILOT_SHARE / 2.0)
+    data_amp = np.sqrt((1.0 - PILOT_SHARE) / 2.0)
+    data = (rng.choice([-1.0, 1.0], chips.size) + 1j * rng.choice([-1.0, 1.0], chips.size)) / np.sqrt(2.0)
+    tx = code * (pilot_amp * (1 + 1j) + data_amp * np.sqrt(2.0) * data) / np.sqrt(2.0)
+
+    times = np.arange(2 * chips.size) / 2.0
+    samples = np.zeros((2, times.size), dtype=complex)
+    gains = np.sqrt(10.0 ** (np.array(powers) / 10.0))
+    gains = gains / np.sqrt(np.sum(gains ** 2))
+    for a in range(2):
+        fade = (rng.standard_normal(len(delays)) + 1j * rng.standard_normal(len(delays))) / np.sqrt(2.0)
+        if channel == "static":
+            fade = np.ones(1, dtype=complex) * np.exp(1j * rng.uniform(0, 2 * np.pi))
+        for d_ns, g, f in zip(delays, gains, fade):
+            tau = d_ns / CHIP_NS
+            for n in range(chips.size):
+                lo = max(0, 2 * n - 24)
+                hi = min(times.size, 2 * n + 25)
+                samples[a, lo:hi] += g * f * tx[n] * raised_cosine(times[lo:hi] - n - tau)
+    noise_var = 10.0 ** (-snr_db / 10.0)
+    rrc = root_raised_cosine_taps(8)
+    for a in range(2):
+        white = (rng.standard_normal(times.size) + 1j * rng.standard_normal(times.size)) * np.sqrt(noise_var / 2.0)
+        samples[a] += np.convolve(white, rrc, mode="same") * np.sqrt(2.0)
+    scale = RMS_TARGET / np.sqrt(np.mean(np.abs(samples) ** 2) / 2.0)
+    quant = np.clip(np.round(samples.real * scale), -2048, 2047) + 1j * np.clip(np.round(samples.imag * scale), -2048, 2047)
+
+    s = {}
+    for u in range(4):
+        phase, ant = u >> 1, u & 1
+        s[u] = {int(c): complex(quant[ant, 2 * idx + phase]) for idx, c in enumerate(chips)}
+    sent = {int(c): tx[idx] for idx, c in enumerate(chips)}
+    return s, frame_code, sent
+
+
+# ----------------------------------------------------------------------------
+# Estimator stand-in
+# ----------------------------------------------------------------------------
+
+def round11(v):
+    return (v + 1024) >> 11
+
+
+def slot_covariance(s, first_chip):
+    if est is not None:
+        return est.slot_covariance(s, first_chip)
+    batch = np.array([first_chip + BATCH_PERIOD * j + c for j in range(BATCHES) for c in range(BATCH_CHIPS)])
+    sr = {u: np.array([int(s[u][n].real) for n in range(first_chip - LAGS, first_chip + SLOT_CHIPS)], dtype=np.int64) for u in range(4)}
+    si = {u: np.array([int(s[u][n].imag) for n in range(first_chip - LAGS, first_chip + SLOT_CHIPS)], dtype=np.int64) for u in range(4)}
+    idx = batch - (first_chip - LAGS)
+    entries = []
+    for lag in range(LAGS):
+        for u in range(4):
+            for v in range(4):
+                if lag == 0 and u > v:
+                    continue
+                ar, ai = sr[u][idx], si[u][idx]
+                br, bi = sr[v][idx - lag], si[v][idx - lag]
+                re = round11(ar * br + ai * bi).sum()
+                im = round11(ai * br - ar * bi).sum()
+                entries.append(complex(int(np.clip(re, -(1 << 23), (1 << 23) - 1)), int(np.clip(im, -(1 << 23), (1 << 23) - 1))))
+    return entries
+
+
+def slot_channel(s, code, first_chip):
+    if est is not None:
+        return est.slot_channel(s, code, first_chip)
+    g = [(1 - 1j) * np.conj(c) / 2 for c in code]
+    h = []
+    for k in range(16):
+        for u in range(4):
+            acc = 0
+            for m in range(first_chip, first_chip + SLOT_CHIPS):
+                acc += s[u][m] * g[(m + k - DECISION_DELAY) % 38400]
+            h.append(complex(round(acc.real), round(acc.imag)))
+    return h
+
+
+# ----------------------------------------------------------------------------
+# Evaluation
+# ----------------------------------------------------------------------------
+
+def full_matrix(entries):
+    mat = np.zeros((64, 64), dtype=complex)
+    for i in range(64):
+        for j in range(64):
+            e, conj = solve.entry_of(i, j)
+            mat[i, j] = np.conj(entries[e]) if conj else entries[e]
+    return mat
+
+
+def channel_vector(h):
+    vec = np.zeros(64, dtype=complex)
+    for k in range(16):
+        for u in range(4):
+            vec[4 * k + (u ^ 2)] = h[4 * k + u]
+    return vec
+
+
+def float_cg(cov, rhs, iterations):
+    x = np.zeros_like(rhs)
+    r = rhs.copy()
+    p = rhs.copy()
+    rho = np.vdot(r, r).real
+    for _ in range(iterations):
+        q = cov @ p
+        alpha = rho / np.vdot(p, q).real
+        x = x + alpha * p
+        r = r - alpha * q
+        rho_next = np.vdot(r, r).real
+        p = r + rho_next / rho * p
+        rho = rho_next
+    return x
+
+
+def measured_sinr(v, x, chips):
+    """Output SINR of the combiner v against the transmitted chips."""
+    y = v.conj() @ x
+    gain = np.vdot(chips, y) / np.vdot(chips, chips)
+    error = y - gain * chips
+    return abs(gain) ** 2 * np.mean(np.abs(chips) ** 2) / np.mean(np.abs(error) ** 2)
+
+
+def run_case(channel, snr_db, seed):
+    rng = np.random.default_rng(seed)
+    s, code, sent = received(channel, snr_db, rng, -LAGS, EVAL_SLOTS * SLOT_CHIPS)
+    cov_entries = slot_covariance(s, 0)
+    h_entries = slot_channel(s, code, 0)
+    weights, shift = solve.solve_slot(cov_entries, h_entries)
+
+    cov = full_matrix(cov_entries)
+    h_hat = channel_vector(h_entries) / SLOT_CHIPS
+    run = range(SLOT_CHIPS, EVAL_SLOTS * SLOT_CHIPS)
+    x = np.array([[s[(i & 3) ^ 2][n - (i >> 2)] for n in run] for i in range(64)])
+    chips = np.array([sent[n - DECISION_DELAY] for n in run])
+    v_ideal = np.linalg.solve(x @ x.conj().T, x @ chips.conj())
+    v_lmmse = np.linalg.solve(cov, h_hat)
+    v_cg = float_cg(cov, h_hat, solve.ITERATIONS)
+    w = np.array([weights[i >> 1][i & 1] for i in range(64)])
+
+    return {
+        "ideal_db": 10 * np.log10(measured_sinr(v_ideal, x, chips)),
+        "lmmse_db": 10 * np.log10(measured_sinr(v_lmmse, x, chips)),
+        "cg_db": 10 * np.log10(measured_sinr(v_cg, x, chips)),
+        "fixed_db": 10 * np.log10(measured_sinr(np.conj(w), x, chips)),
+        "gain": np.real(np.dot(w, h_hat)) / 2.0 ** shift,
+        "shift": shift,
+        "peak": max(max(abs(int(z.real)), abs(int(z.imag))) for z in w),
+    }
+
+
+def main():
+    source = "estimator model" if est is not None else "stand-in scrambling code and estimator"
+    print(f"R and h from the {source}; pilot share {PILOT_SHARE:.2f}; target pilot gain {solve.PILOT_GAIN}")
+    print("SINR in dB measured against the sent chips over three further slots; loss = reference - fixed point")
+    print(f"{'channel':14s} {'snr':>5s} {'seed':>4s} {'wiener':>7s} {'lmmse':>7s} {'cg8':>7s} {'fixed':>7s} "
+          f"{'loss_lmmse':>10s} {'loss_cg8':>8s} {'gain':>7s} {'shift':>5s} {'peak':>6s}")
+    worst_lmmse = -99.0
+    worst_cg = -99.0
+    for channel in CHANNELS:
+        for snr_db in SNR_DB:
+            for seed in SEEDS:
+                res = run_case(channel, snr_db, seed)
+                loss_lmmse = res["lmmse_db"] - res["fixed_db"]
+                loss_cg = res["cg_db"] - res["fixed_db"]
+                worst_lmmse = max(worst_lmmse, loss_lmmse)
+                worst_cg = max(worst_cg, loss_cg)
+                print(f"{channel:14s} {snr_db:5.1f} {seed:4d} {res['ideal_db']:7.2f} {res['lmmse_db']:7.2f} "
+                      f"{res['cg_db']:7.2f} {res['fixed_db']:7.2f} {loss_lmmse:10.3f} {loss_cg:8.3f} "
+                      f"{res['gain']:7.2f} {res['shift']:5d} {res['peak']:6d}")
+                sys.stdout.flush()
+    print(f"worst loss against LMMSE {worst_lmmse:.3f} dB, against 8-iteration CG {worst_cg:.3f} dB")
+    return 0 if worst_lmmse <= LOSS_BUDGET_DB and worst_cg <= LOSS_BUDGET_DB else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
