@@ -1,0 +1,17 @@
+# ============================================================================
+# flow.mk : synthesis, layout, picture and early sign-off commands
+# ============================================================================
+
+FLOW_THREADS := 8
+
+# Synthesis script: output folder, then the RTL in reading order
+SYNTHESIZE   := gatesyn tools/synth.tcl
+
+# One layout stage: a plain Tcl script that reads and writes under FLOW_BUILD
+LAYOUT       := laypnr -exit
+
+# Pictures need the open tool, which reads DEF but not the layout tool's database
+PICTURE      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Constraints and taps on the placed DEF, every mode and corner
+EARLY        := signoff run -j 1 signoff/ceq.toml --early
