@@ -1,0 +1,94 @@
+# ============================================================================
+# pdn.tcl : Metal1 rails, Metal5 and TopMetal1 straps, SRAM grids
+# ============================================================================
+
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+read_db $build/3_pins.odb
+source flow/libraries.tcl
+
+# ---------------------------------------------------------------- supplies
+# VDDARRAY of every SRAM joins VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing -pitch $tm1_pitch -offset $tm1_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# ---------------------------------------------------------------- upright SRAMs
+# Metal5 straps cross the vertical Metal4 bars of VDD!, VDDARRAY! and VSS!.
+define_pdn_grid -name sram_upright -macro -cells {RM_IHPSG13_.*} -orient {R0 MX MY R180} -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid sram_upright -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_connect -grid sram_upright -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_upright -layers {Metal5 TopMetal1}
+
+# ---------------------------------------------------------------- turned SRAMs
+# Turned banks have horizontal bars. Metal5 straps lie on them, joining VDD! to
+# VDDARRAY! along each bar, and TopMetal1 crosses both.
+define_pdn_grid -name sram_turned -macro -cells {RM_IHPSG13_.*} -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE -starts_with POWER
+foreach start $sram_bar_starts {
+  add_pdn_stripe -grid sram_turned -layer Metal5 -width $sram_bar_width \
+    -spacing [expr {$sram_bar_pitch / 2.0 - $sram_bar_width}] -pitch [expr {2 * $sram_bar_pitch}] \
+    -offset [expr {$start + $sram_bar_width / 2.0}] -number_of_straps $sram_bar_sets
+}
+add_pdn_connect -grid sram_turned -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_turned -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ---------------------------------------------------------------- inner corner
+# Core Metal5 straps narrow inside the window round the inner corner, where
+# signals between the legs need Metal5. Their via pads keep the full width.
+set block  [ord::get_db_block]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set full   [expr {round($m5_width * $dbu)}]
+set thin   [expr {round($corner_m5_width * $dbu)}]
+set left   [expr {round(($notch_x - $corner_window) * $dbu)}]
+set right  [expr {round(($notch_x + $corner_window) * $dbu)}]
+set bottom [expr {round(($notch_y - $corner_window) * $dbu)}]
+set top    [expr {round(($notch_y + $corner_window) * $dbu)}]
+set thinned 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDY] != $full} continue
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      if {$y1 <= $bottom || $y0 >= $top || $x1 <= $left || $x0 >= $right} continue
+      set middle [expr {($y0 + $y1) / 2}]
+      set cut0 [expr {max($x0, $left)}]
+      set cut1 [expr {min($x1, $right)}]
+      odb::dbSBox_destroy $box
+      if {$x0 < $cut0} {
+        odb::dbSBox_create $swire $metal5 $x0 $y0 $cut0 $y1 STRIPE
+      }
+      odb::dbSBox_create $swire $metal5 $cut0 [expr {$middle - $thin / 2}] $cut1 [expr {$middle + $thin / 2}] STRIPE
+      if {$cut1 < $x1} {
+        odb::dbSBox_create $swire $metal5 $cut1 $y0 $x1 $y1 STRIPE
+      }
+      incr thinned
+    }
+  }
+}
+puts "thinned $thinned Metal5 straps at the inner corner"
+
+# ---------------------------------------------------------------- check
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db  $build/4_pdn.odb
+write_def $build/4_pdn.def

@@ -1,0 +1,59 @@
+# ============================================================================
+# ceq.toml : sign-off configuration of the chip equalizer
+# ============================================================================
+
+include = "signoff/ceq.limits.toml"
+design  = "design.json"
+
+# The layout flow leaves each stage in build/flow
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+def   = "build/flow/6_place.def"
+gds   = "build/flow/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ---------------------------------------------------------------- macro pins
+[[timing.macro_pin]]
+name   = ["*u_macro/A_DOUT*"]
+reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 64 fF that their tables reach"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+# ---------------------------------------------------------------- power
+# The chip's TopMetal2 feeds five taps per rail on TopMetal1 along y = H/4,
+# VDD on the strap 6 um west and VSS on the strap 6 um east of W/10, 3W/10,
+# W/2, 7W/10 and 9W/10, for the outline in flow/settings.tcl (3990 x 2660 um).
+[power]
+sources.VDD = [["TopMetal1",  393.00, 665.00], ["TopMetal1", 1191.03, 665.00], ["TopMetal1", 1989.06, 665.00],
+               ["TopMetal1", 2787.09, 665.00], ["TopMetal1", 3585.12, 665.00]]
+sources.VSS = [["TopMetal1",  405.00, 665.00], ["TopMetal1", 1203.03, 665.00], ["TopMetal1", 2001.06, 665.00],
+               ["TopMetal1", 2799.09, 665.00], ["TopMetal1", 3597.12, 665.00]]
