@@ -8,7 +8,9 @@ module ceq_sram #(
   localparam int AW   = $clog2(WORDS)
 ) (
   input  logic            clk,
+  // verilator lint_off SYNCASYNCNET
   input  logic            rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic            func_en,
   // functional port
   input  logic            men,
@@ -149,27 +151,16 @@ module ceq_sram #(
   // Datasheet rule: no access in the cycle before or after A_BIST_EN changes
   // --------------------------------------------------------------------------
 
-  logic bist_en_last;
-  logic access_last;
   logic access_now;
 
   assign access_now = a_men | bist_men;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_en_last <= 1'b0;
-      access_last  <= 1'b0;
-    end else begin
-      bist_en_last <= bist_en;
-      access_last  <= access_now;
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $changed(bist_en) |-> (!access_now && !$past(access_now)))
+    else $error("ceq_sram: access next to an A_BIST_EN change");
 
-  always_ff @(posedge clk) begin
-    if (bist_en != bist_en_last) begin
-      assert (!access_now && !access_last)
-        else $error("ceq_sram: access next to an A_BIST_EN change");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $changed(bist_en) |=> !access_now)
+    else $error("ceq_sram: access next to an A_BIST_EN change");
 
 endmodule

@@ -11,11 +11,92 @@ module ceq_tapdr (
   input  logic        tap_update,
   input  logic        tap_tdi,
   output logic        tap_tdo,
-  output logic        bist_start_tgl,
+  output logic        bist_start_req,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic [20:0] mem_fail
 );
-  assign tap_tdo = 1'b0;
-  assign bist_start_tgl = 1'b0;
+
+  // --------------------------------------------------------------------------
+  // BIST state from clk
+  // --------------------------------------------------------------------------
+
+  logic        busy_sync;
+  logic        done_sync;
+  logic        start_req;
+  logic        status_busy;
+  logic        status_done;
+  logic        done_seen;
+  logic        report_done;
+  logic [20:0] fail_hold;
+
+  ceq_sync u_sync_busy (
+    .clk   (tck),
+    .rst_n (rst_n),
+    .d     (bist_busy),
+    .q     (busy_sync)
+  );
+
+  ceq_sync u_sync_done (
+    .clk   (tck),
+    .rst_n (rst_n),
+    .d     (bist_done),
+    .q     (done_sync)
+  );
+
+  assign status_busy = start_req | busy_sync;
+  assign status_done = done_sync & ~status_busy;
+  assign report_done = status_done & done_seen;
+
+  // Fail bits are taken once, on the first cycle that done is seen
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      done_seen <= 1'b0;
+      fail_hold <= '0;
+    end else begin
+      done_seen <= status_done;
+      if (status_done && !done_seen) begin
+        fail_hold <= mem_fail;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Capture, shift and update
+  // --------------------------------------------------------------------------
+
+  logic [31:0] shift_reg;
+  logic [31:0] capture_word;
+
+  assign capture_word = {report_done ? fail_hold : 21'd0,
+                         8'd0,
+                         report_done & ~|fail_hold,
+                         report_done,
+                         status_busy};
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_reg <= '0;
+    end else if (tap_sel && tap_capture) begin
+      shift_reg <= capture_word;
+    end else if (tap_sel && tap_shift) begin
+      shift_reg <= {tap_tdi, shift_reg[31:1]};
+    end
+  end
+
+  assign tap_tdo = shift_reg[0];
+
+  // Start request held until the clk side answers with busy
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      start_req <= 1'b0;
+    end else if (busy_sync) begin
+      start_req <= 1'b0;
+    end else if (tap_sel && tap_update && shift_reg[0] && !start_req) begin
+      start_req <= 1'b1;
+    end
+  end
+
+  assign bist_start_req = start_req;
+
 endmodule
