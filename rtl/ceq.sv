@@ -105,7 +105,7 @@ module ceq #(
   logic                mb_cmp;
   logic                mb_clr_fail;
   logic [MEMORIES-1:0] mem_fail;
-  logic                bist_start_tgl;
+  logic                bist_start_req;
   logic                bist_busy;
   logic                bist_done;
 
@@ -199,12 +199,19 @@ module ceq #(
   logic [63:0]           coef_dout [PAIRS];
 
   logic [LANE_CTL_W-1:0] lane_ctl     [LANES];
-  logic [27:0]           lane_prod_re [LANES];
-  logic [27:0]           lane_prod_im [LANES];
-  logic                  lane_res_valid [LANES];
-  logic [2:0]            lane_res_idx [LANES];
+  logic [23:0]           lane_cov_a   [LANES];
+  logic [47:0]           lane_cov_b   [LANES];
+  logic [PROD_W-1:0]     lane_prod_re [LANES];
+  logic [PROD_W-1:0]     lane_prod_im [LANES];
+  logic [RES_COUNT_W-1:0] lane_res_count [LANES];
+  logic                  lane_res_pop [LANES];
+  logic [COV_TAG_W-1:0]  lane_res_tag [LANES];
   logic [SOLVE_ACC_W-1:0] lane_res_re [LANES];
   logic [SOLVE_ACC_W-1:0] lane_res_im [LANES];
+  logic                  lane_sres_valid [LANES];
+  logic [1:0]            lane_sres_acc [LANES];
+  logic [SOLVE_ACC_W-1:0] lane_sres_re [LANES];
+  logic [SOLVE_ACC_W-1:0] lane_sres_im [LANES];
 
   logic [31:0]           sv_r;
   logic [23:0]           sv_p [2];
@@ -256,21 +263,31 @@ module ceq #(
     );
 
     for (genvar a = 0; a < 2; a++) begin : g_lane
-      ceq_lane #(.ANT(a)) u_lane (
-        .clk       (clk),
-        .rst_n     (rst_core_n),
-        .scan_en   (scan_en),
-        .ctl       (lane_ctl[2 * b + a]),
-        .smp_word  (smp_dout[b][47:0]),
-        .coef_word (a == 0 ? coef_dout[b][63:32] : coef_dout[b][31:0]),
-        .sv_r      (b == SOLVE_PAIR ? sv_r : 32'd0),
-        .sv_p      (b == SOLVE_PAIR ? sv_p[a] : 24'd0),
-        .prod_re   (lane_prod_re[2 * b + a]),
-        .prod_im   (lane_prod_im[2 * b + a]),
-        .res_valid (lane_res_valid[2 * b + a]),
-        .res_idx   (lane_res_idx[2 * b + a]),
-        .res_re    (lane_res_re[2 * b + a]),
-        .res_im    (lane_res_im[2 * b + a])
+      ceq_lane #(
+        .ANT   (a),
+        .ACC_W (b == SOLVE_PAIR ? SOLVE_ACC_W : COV_ACC_W)
+      ) u_lane (
+        .clk        (clk),
+        .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
+        .ctl        (lane_ctl[2 * b + a]),
+        .smp_word   (smp_dout[b][47:0]),
+        .coef_word  (a == 0 ? coef_dout[b][63:32] : coef_dout[b][31:0]),
+        .cov_a      (lane_cov_a[2 * b + a]),
+        .cov_b      (lane_cov_b[2 * b + a]),
+        .sv_r       (b == SOLVE_PAIR ? sv_r : 32'd0),
+        .sv_p       (b == SOLVE_PAIR ? sv_p[a] : 24'd0),
+        .prod_re    (lane_prod_re[2 * b + a]),
+        .prod_im    (lane_prod_im[2 * b + a]),
+        .res_count  (lane_res_count[2 * b + a]),
+        .res_pop    (lane_res_pop[2 * b + a]),
+        .res_tag    (lane_res_tag[2 * b + a]),
+        .res_re     (lane_res_re[2 * b + a]),
+        .res_im     (lane_res_im[2 * b + a]),
+        .sres_valid (lane_sres_valid[2 * b + a]),
+        .sres_acc   (lane_sres_acc[2 * b + a]),
+        .sres_re    (lane_sres_re[2 * b + a]),
+        .sres_im    (lane_sres_im[2 * b + a])
       );
     end
 
@@ -291,8 +308,8 @@ module ceq #(
   logic                  tree_tag_first;
   logic                  tree_tag_last;
   logic                  tree_tag_sof;
-  logic [31:0]           tree_sum_re;
-  logic [31:0]           tree_sum_im;
+  logic [TREE_W-1:0]     tree_sum_re;
+  logic [TREE_W-1:0]     tree_sum_im;
   logic                  tree_out_valid;
   logic                  tree_out_carrier;
   logic                  tree_out_first;
@@ -369,12 +386,20 @@ module ceq #(
     .coef_din         (coef_din),
     .coef_bm          (coef_bm),
     .coef_dout        (coef_dout),
+    .smp_dout         (smp_dout),
     // lanes and tree
     .lane_ctl         (lane_ctl),
-    .lane_res_valid   (lane_res_valid),
-    .lane_res_idx     (lane_res_idx),
+    .lane_cov_a       (lane_cov_a),
+    .lane_cov_b       (lane_cov_b),
+    .lane_res_count   (lane_res_count),
+    .lane_res_pop     (lane_res_pop),
+    .lane_res_tag     (lane_res_tag),
     .lane_res_re      (lane_res_re),
     .lane_res_im      (lane_res_im),
+    .lane_sres_valid  (lane_sres_valid[2 * SOLVE_PAIR +: 2]),
+    .lane_sres_acc    (lane_sres_acc[2 * SOLVE_PAIR +: 2]),
+    .lane_sres_re     (lane_sres_re[2 * SOLVE_PAIR +: 2]),
+    .lane_sres_im     (lane_sres_im[2 * SOLVE_PAIR +: 2]),
     .tree_tag_valid   (tree_tag_valid),
     .tree_tag_carrier (tree_tag_carrier),
     .tree_tag_first   (tree_tag_first),
@@ -416,6 +441,7 @@ module ceq #(
     .wgt_data         (wgt_data),
     .wgt_shift        (wgt_shift),
     .wgt_done         (wgt_done),
+    .solve_busy       (st_solve_busy),
     .solve_owner_ok   (solve_owner_ok),
     .set_valid        (st_set_valid),
     .active_set       (st_active_set),
@@ -741,13 +767,14 @@ module ceq #(
     .ev_realign      (ev_realign),
     .ev_fifo_ovf     (ev_fifo_ovf),
     .ev_solve_dropped(ev_solve_dropped),
-    .ev_smp_drop     (ev_smp_drop)
+    .ev_smp_drop     (ev_smp_drop),
+    .ev_cov_batch    (cov_batch_done)
   );
 
   ceq_mbist u_mbist (
     .clk            (clk),
     .rst_n          (rst_core_n),
-    .bist_start_tgl (bist_start_tgl),
+    .bist_start_req (bist_start_req),
     .sched_idle     (sched_idle),
     .core_ready     (core_ready),
     .busy           (bist_busy),
@@ -772,7 +799,7 @@ module ceq #(
     .tap_update     (tap_update),
     .tap_tdi        (tap_tdi),
     .tap_tdo        (tap_tdo),
-    .bist_start_tgl (bist_start_tgl),
+    .bist_start_req (bist_start_req),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
     .mem_fail       (mem_fail)

@@ -27,11 +27,31 @@ package ceq_pkg;
 
   // Solver accumulators
   localparam int SOLVE_ACC_W  = 32;
+  localparam int SOLVE_SHIFT  = 10;
 
   // Memories and their BIST fail bits
   localparam int MEMORIES     = 21;
 
   // Lane control word, owned by ceq_sched and ceq_lane
-  localparam int LANE_CTL_W   = 16;
+  localparam int CTL_FILTER   = 0;
+  localparam int CTL_COV      = 1;
+  localparam int CTL_SOLVE    = 2;
+  localparam int CTL_B_ANT    = 3;
+  localparam int CTL_ACC      = 4;
+  localparam int CTL_FIRST    = 7;
+  localparam int CTL_LAST     = 8;
+  localparam int CTL_EN       = 9;
+  localparam int CTL_CLEAR    = 10;
+  localparam int CTL_TAG      = 11;
+  localparam int COV_TAG_W    = 10;
+  localparam int LANE_CTL_W   = CTL_TAG + COV_TAG_W;
+
+  // Lane products, covariance accumulators and buffers
+  localparam int PROD_W       = 29;
+  localparam int TREE_W       = PROD_W + 4;
+  localparam int CHIP_ACC_W   = 36;
+  localparam int COV_ACC_W    = 18;
+  localparam int LANE_RESULTS = 12;
+  localparam int RES_COUNT_W  = $clog2(LANE_RESULTS + 1);
 
 endpackage
