@@ -131,7 +131,14 @@ class Block:
     def __init__(self, use_solver=True):
         self.use_solver = use_solver and solver_available()
         self.code_cache = {}
+        self.enable = False
+        self.solve_en = False
+        self.sw_own = False
+        self.commit_pending = False
+        self._scram = [1, 1]
+        self._wshift = [0, 0]
         self.bus_reset()
+        self.hclk_fresh = False
         self.core_reset()
         self.core_ready = True
         self.word_index = 0
@@ -141,16 +148,29 @@ class Block:
     # ------------------------------------------------------------------
 
     def bus_reset(self):
-        """hresetn: the registers of the hclk domain."""
-        self.enable = False
-        self.solve_en = False
-        self.sw_own = False
-        self.commit_pending = False
-        self.scram = [1, 1]
-        self.wshift = [0, 0]
+        """hresetn: the hclk registers only; clk keeps its last configuration."""
         self.smp_drop = 0
         self.sticky = 0
-        self.aligned = False
+        self.hclk_fresh = True
+
+    # A write of SCRAMn or WSHIFT carries the whole hclk register set to clk
+    @property
+    def scram(self):
+        return self._scram
+
+    @scram.setter
+    def scram(self, value):
+        self._scram = list(value)
+        self.hclk_fresh = False
+
+    @property
+    def wshift(self):
+        return self._wshift
+
+    @wshift.setter
+    def wshift(self, value):
+        self._wshift = list(value)
+        self.hclk_fresh = False
 
     def core_reset(self):
         """rst_n or BIST: clk state, every bank cleared to zero."""
@@ -180,6 +200,11 @@ class Block:
     # ------------------------------------------------------------------
 
     def write_ctrl(self, enable, solve_en, sw_own, commit=False):
+        # The first write after hresetn carries every hclk register, reset values included
+        if self.hclk_fresh:
+            self._scram = [1, 1]
+            self._wshift = [0, 0]
+            self.hclk_fresh = False
         if not enable:
             self.aligned = False
         self.enable = enable
