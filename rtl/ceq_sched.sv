@@ -172,16 +172,30 @@ module ceq_sched
     return cycles;
   endfunction
 
-  // Start of each pair's range in the job-major work list, taken greedily
+  // Start of each pair's range in the job-major work list, taken greedily.
+  // Items of one job cost the same, so the walk steps a job at a time.
   function automatic int range_start(int pair);
     int start;
     int used;
+    int cost;
+    int room;
+    int fit;
     start = 0;
     for (int b = 0; b < pair; b++) begin
       used = 0;
-      while (start < ITEMS && used + job_cost((start / BCHIPS) % JOBS) <= capacity(b)) begin
-        used += job_cost((start / BCHIPS) % JOBS);
-        start += 1;
+      fit = 1;
+      while (start < ITEMS && fit > 0) begin
+        cost = job_cost((start / BCHIPS) % JOBS);
+        room = BCHIPS - start % BCHIPS;
+        fit = (capacity(b) - used) / cost;
+        if (fit > room) begin
+          fit = room;
+        end
+        if (fit > ITEMS - start) begin
+          fit = ITEMS - start;
+        end
+        used += fit * cost;
+        start += fit;
       end
     end
     return start;
@@ -219,10 +233,14 @@ module ceq_sched
     int total;
     int segment;
     int last_segment;
+    int first_item;
+    int end_item;
     total = 0;
     for (int b = 0; b < PAIRS; b++) begin
       last_segment = -1;
-      for (int x = range_start(b); x < range_end(b); x++) begin
+      first_item = range_start(b);
+      end_item = range_end(b);
+      for (int x = first_item; x < end_item; x++) begin
         segment = x / BCHIPS;
         if (segment != last_segment) begin
           if (b == SOLVE_PAIR) begin
@@ -249,17 +267,21 @@ module ceq_sched
     int middle;
     int first_seg;
     int last_seg;
+    int first_item;
+    int end_item;
     bit partial;
     logic [159:0] order;
     order = '0;
     full_count = 0;
     part_count = 0;
-    if (range_end(pair) > range_start(pair)) begin
-      first_seg = range_start(pair) / BCHIPS;
-      last_seg = (range_end(pair) - 1) / BCHIPS;
+    first_item = range_start(pair);
+    end_item = range_end(pair);
+    if (end_item > first_item) begin
+      first_seg = first_item / BCHIPS;
+      last_seg = (end_item - 1) / BCHIPS;
       for (int seg = first_seg; seg <= last_seg; seg++) begin
-        partial = (seg == first_seg && range_start(pair) % BCHIPS != 0)
-                || (seg == last_seg && range_end(pair) % BCHIPS != 0);
+        partial = (seg == first_seg && first_item % BCHIPS != 0)
+                || (seg == last_seg && end_item % BCHIPS != 0);
         if (partial) begin
           parts[part_count] = seg;
           part_count += 1;
