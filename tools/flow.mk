@@ -14,4 +14,4 @@ LAYOUT       := laypnr -exit
 PICTURE      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # Constraints and taps on the placed DEF, every mode and corner
-EARLY        := signoff run -j 1 signoff/ceq.toml --early
+EARLY        := signoff run -j 4 signoff/ceq.toml --early
