@@ -80,6 +80,52 @@ pdn:       $(BUILD)/4_pdn.odb
 scan:      $(BUILD)/5_scan.odb
 place:     $(BUILD)/6_place.odb
 
+# ---------------------------------------------------------------- stages after placement
+.PHONY: cts spares groute decap route congestion
+
+LATE := flow/settings.tcl flow/corners.tcl
+
+$(BUILD)/cts.stamp: $(BUILD)/6_place.odb FORCE
+	$(call stamp,$(BUILD)/6_place.def flow/cts.tcl $(LATE) $(SDC))
+
+$(BUILD)/spares.stamp: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$(BUILD)/7_cts.def flow/spares.tcl $(LATE))
+
+$(BUILD)/groute.stamp: $(BUILD)/8_spares.odb FORCE
+	$(call stamp,$(BUILD)/8_spares.def flow/groute.tcl $(LATE) $(SDC))
+
+$(BUILD)/decap.stamp: $(BUILD)/9_groute.odb FORCE
+	$(call stamp,$(BUILD)/9_groute.def flow/decap.tcl $(LATE))
+
+$(BUILD)/route.stamp: $(BUILD)/10_decap.odb FORCE
+	$(call stamp,$(BUILD)/10_decap.def flow/route.tcl $(LATE) $(SDC))
+
+$(BUILD)/7_cts.odb: $(BUILD)/cts.stamp
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)
+
+$(BUILD)/8_spares.odb: $(BUILD)/spares.stamp
+	$(LAYOUT) flow/spares.tcl > $(BUILD)/8_spares.log 2>&1 || (tail -20 $(BUILD)/8_spares.log; exit 1)
+
+$(BUILD)/9_groute.odb: $(BUILD)/groute.stamp
+	$(LAYOUT) flow/groute.tcl > $(BUILD)/9_groute.log 2>&1 || (tail -20 $(BUILD)/9_groute.log; exit 1)
+
+$(BUILD)/10_decap.odb: $(BUILD)/decap.stamp
+	$(LAYOUT) flow/decap.tcl > $(BUILD)/10_decap.log 2>&1 || (tail -20 $(BUILD)/10_decap.log; exit 1)
+
+$(BUILD)/11_route.odb: $(BUILD)/route.stamp
+	$(LAYOUT) flow/route.tcl > $(BUILD)/11_route.log 2>&1 || (tail -20 $(BUILD)/11_route.log; exit 1)
+
+cts:    $(BUILD)/7_cts.odb
+spares: $(BUILD)/8_spares.odb
+groute: $(BUILD)/9_groute.odb
+decap:  $(BUILD)/10_decap.odb
+route:  $(BUILD)/11_route.odb
+
+$(BUILD)/9_groute.png: $(BUILD)/9_groute.odb flow/congestion.tcl
+	$(PICTURE) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || (tail -20 $(BUILD)/congestion.log; exit 1)
+
+congestion: $(BUILD)/9_groute.png
+
 # ---------------------------------------------------------------- picture and checks
 $(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/picture.tcl
 	$(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
@@ -94,3 +140,22 @@ early: $(BUILD)/6_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/*
+
+# ---------------------------------------------------------------- checks of the sources
+.PHONY: lint unit signoff-bench ci
+
+LINT_CELLS := tb/sg13g2_slgcp_1.v
+
+lint:
+	verilator --lint-only -Wno-fatal -Wno-style -DFUNCTIONAL --top-module ceq \
+	  $(RTL) $(SIM_MACROS) $(LINT_CELLS)
+
+unit:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+signoff-bench:
+	signoff run signoff/ceq.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench
+
+# ---------------------------------------------------------------- continuous integration
+# Sources, bench, then the full-size flow as far as it goes and the early sign-off
+ci: lint unit signoff-bench all early
