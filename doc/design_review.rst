@@ -31,13 +31,13 @@ below.
 |     | lanes.                               |          |                                  |                               |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R2  | A warm start needs a ninth matrix    | serious  | Cold start from x0 = 0 with r0 = | test=workload compares every  |
-|     | product, 73,728 lane-MACs a slot     |          | p0 = h. A set that is not        | chip of slots 2 and 3 with    |
-|     | against 27 x 2,560 = 69,120.         |          | complete at its boundary is not  | the model, which checks the   |
-|     | Starting 20 frames into the slot,    |          | activated and ``SOLVE_LATE`` is  | bit-exact weights and the     |
-|     | the solve ends about 190 chips after |          | set.                             | switch at the second          |
-|     | the boundary that activates its set, |          |                                  | boundary, and ends with       |
-|     | while reading a covariance buffer    |          |                                  | ``SOLVE_LATE`` clear.         |
-|     | that the next slot overwrites.       |          |                                  |                               |
+|     | product, 73,728 lane-MACs a slot     |          | p0 = h. A set that is not        | chip from slot 2 on with the  |
+|     | against 27 x 2,560 = 69,120.         |          | complete at its boundary is not  | model, reads the solver's set |
+|     | Starting 20 frames into the slot,    |          | activated and ``SOLVE_LATE`` is  | back through the window,      |
+|     | the solve ends about 190 chips after |          | set.                             | which checks the bit-exact    |
+|     | the boundary that activates its set, |          |                                  | weights and the switch at the |
+|     | while reading a covariance buffer    |          |                                  | second boundary, and ends     |
+|     | that the next slot overwrites.       |          |                                  | with ``SOLVE_LATE`` clear.    |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R3  | One solver lane has 40 - 2 x ``WIN`` | serious  | The solve uses both lanes of     | The model test of the frame   |
 |     | free cycles, 26, 24 and 18 at 10, 8  |          | ``SOLVE_PAIR``, with at least 18 | table for every even lane     |

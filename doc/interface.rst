@@ -118,11 +118,15 @@ alignment rules are in the Specification, section 7.1.
 +============================================+=============================================+=========================+
 | ``rst_n`` low                              | ignored                                     | no                      |
 +--------------------------------------------+---------------------------------------------+-------------------------+
+| ``CORE_READY`` = 0 (bank clear or BIST),   | dropped                                     | yes                     |
+| whatever ``CTRL.ENABLE`` is                |                                             |                         |
++--------------------------------------------+---------------------------------------------+-------------------------+
 | ``CTRL.ENABLE`` = 0                        | ignored                                     | no                      |
 +--------------------------------------------+---------------------------------------------+-------------------------+
-| ``CORE_READY`` = 0 (bank clear or BIST)    | dropped                                     | yes                     |
-+--------------------------------------------+---------------------------------------------+-------------------------+
 | unaligned, ``smp_sof`` = 0                 | ignored                                     | no                      |
++--------------------------------------------+---------------------------------------------+-------------------------+
+| unaligned, ``smp_sof`` = 1, less than 20   | ignored                                     | no                      |
+| cycles after the previous accepted word    |                                             |                         |
 +--------------------------------------------+---------------------------------------------+-------------------------+
 | unaligned, ``smp_sof`` = 1                 | accepted as chip 0, phase 0, block becomes  | no                      |
 |                                            | aligned                                     |                         |
@@ -138,13 +142,6 @@ alignment rules are in the Specification, section 7.1.
 +--------------------------------------------+---------------------------------------------+-------------------------+
 | aligned, ``smp_sof`` = 0                   | accepted, counters advance                  | no                      |
 +--------------------------------------------+---------------------------------------------+-------------------------+
-
-Not yet settled: the count during the bank clear that follows ``rst_n``. The
-clk copy of ``CTRL`` takes its reset value with ``rst_n`` and is sent again by
-the next command on the channel, at the latest when ``CORE_READY`` rises
-(Specification, section 7.3). As built, the words of that clear therefore meet
-``ENABLE`` = 0 and are ignored, unless a window access that was waiting at the
-reset has already reloaded the configuration. Words during BIST are counted.
 
 A word dropped for spacing is not accepted, so its ``smp_sof`` has no effect.
 
@@ -184,10 +181,10 @@ below, with the wait states before an ERROR.
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | Access                               | Response                             | Wait states                          |
 +======================================+======================================+======================================+
-| register, offsets 0x000 to 0x01C,    | OKAY, byte lanes from ``haddr[1:0]`` | 0                                    |
+| register, offsets 0x000 to 0x020,    | OKAY, byte lanes from ``haddr[1:0]`` | 0                                    |
 | ``hsize`` 0, 1 or 2                  | and ``hsize``                        |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
-| unmapped address (0x020 to 0x7FF,    | OKAY, reads 0, writes ignored        | 0                                    |
+| unmapped address (0x024 to 0x7FF,    | OKAY, reads 0, writes ignored        | 0                                    |
 | 0xC00 to 0xFFF)                      |                                      |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | any address, ``hsize`` above 2       | ERROR                                | 0                                    |
@@ -195,7 +192,12 @@ below, with the wait states before an ERROR.
 | window, ``hsize`` other than 2       | ERROR                                | 0                                    |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | window, hclk copy of ``CORE_READY``  | ERROR                                | 0                                    |
-| = 0 in the address phase             |                                      |                                      |
+| = 0 in the address phase, after the  |                                      |                                      |
+| guard                                |                                      |                                      |
++--------------------------------------+--------------------------------------+--------------------------------------+
+| window, the same in the address      | ERROR                                | at most 16                           |
+| phase inside the 16-cycle guard      |                                      |                                      |
+| after ``hresetn``                    |                                      |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | window, ``CORE_READY`` = 0 in clk    | ERROR                                | at most 10, and 14 more per queued   |
 | when the access arrives              |                                      | transfer                             |
@@ -228,30 +230,29 @@ takes at most S = 2 x ``WIN`` + 3 clk cycles, 13 at 14 lanes and 3 when no
 frame runs. The wait is then at most 1 + ceil((S + 7) x 6.4516 / 9.6154) + 4
 hclk cycles, 19 at 14 lanes. Each configuration transfer queued ahead adds at
 most 14 hclk cycles, and at most two can be queued in normal service, so the
-bound is 47. In the first 16 hclk cycles after ``hresetn`` is released the
-channel start guard adds up to 16 cycles.
+bound is 47. The channel is closed for 16 hclk cycles after ``hresetn`` is
+released, and an access accepted then waits for the guard and then runs
+normally, at most 16 + 19 = 35 wait states.
 
 4.2 Register map
 ----------------
 
 The registers are listed below. Offsets are byte addresses in ``haddr``.
 
-==============  ============  ================  =======================  ===================================
-Offset          Name          Access            Reset                    Function
-==============  ============  ================  =======================  ===================================
-0x000           ``ID``        RO                0x0CE0_0E01 at 14 lanes  identification
-0x004           ``CTRL``      RW                0x0000_0000              enables, ownership and commit
-0x008           ``STATUS``    RO, W1C           sticky bits 0            state and sticky events
-0x00C           ``SMP_DROP``  RO, write clears  0x0000_0000              dropped sample words
-0x010           ``SCRAM0``    RW                0x0000_0001              carrier 0 scrambling code x state
-0x014           ``SCRAM1``    RW                0x0000_0001              carrier 1 scrambling code x state
-0x018           ``WSHIFT``    RW                0x0000_0000              output shifts for a software commit
-0x01C           ``SLOT``      RO                0x0000_0000              slot and chip position
-0x800 to 0xBFF  ``WINDOW``    RW                                         coefficient window, section 5
-==============  ============  ================  =======================  ===================================
-
-Not yet settled: a read-only register at 0x020 counting completed covariance
-batches, which the workload run needs to measure the covariance share.
+==============  =============  ================  =======================  ===================================
+Offset          Name           Access            Reset                    Function
+==============  =============  ================  =======================  ===================================
+0x000           ``ID``         RO                0x0CE0_0E01 at 14 lanes  identification
+0x004           ``CTRL``       RW                0x0000_0000              enables, ownership and commit
+0x008           ``STATUS``     RO, W1C           sticky bits 0            state and sticky events
+0x00C           ``SMP_DROP``   RO, write clears  0x0000_0000              dropped sample words
+0x010           ``SCRAM0``     RW                0x0000_0001              carrier 0 scrambling code x state
+0x014           ``SCRAM1``     RW                0x0000_0001              carrier 1 scrambling code x state
+0x018           ``WSHIFT``     RW                0x0000_0000              output shifts for a software commit
+0x01C           ``SLOT``       RO                0x0000_0000              slot and chip position
+0x020           ``COV_BATCH``  RO                0x0000_0000              completed covariance batches
+0x800 to 0xBFF  ``WINDOW``     RW                                         coefficient window, section 5
+==============  =============  ================  =======================  ===================================
 
 Unlisted bits read 0 and ignore writes. The hclk registers keep their values
 through ``rst_n`` and BIST, and only ``hresetn`` resets them. The scrambling
@@ -259,8 +260,14 @@ code registers reset to 1, because an all-zero x state would lock the code
 generator.
 
 A configuration write reaches clk at most 5 hclk cycles after its data phase
-when the channel is idle, and at most 19 when a transfer is in flight. All
-fields of ``CTRL``, ``SCRAMn`` and ``WSHIFT`` arrive in clk in the same cycle.
+when the channel is idle, at most 19 when a transfer is in flight, and at most
+16 + 5 after the release of ``hresetn``. Each register write sends the whole
+configuration, so all fields of ``CTRL``, ``SCRAMn`` and ``WSHIFT`` arrive in
+clk in the same cycle, and a window access leaves the clk configuration alone.
+After ``hresetn`` the clk domain keeps the configuration last sent until the
+next register write, which then sends the reset values of every field not
+written since. Software that writes ``CTRL`` first after ``hresetn`` therefore
+also sets the scrambling codes back to 1, unless it writes ``SCRAMn`` before.
 
 4.3 ID
 ------
@@ -293,11 +300,14 @@ While ``ENABLE`` is 0 the block stays unaligned, no frames run and the FIFOs
 drain. Setting it to 1 makes the block wait for the next ``smp_sof``.
 
 A write of 1 to ``SW_COMMIT`` is taken only if ``SW_OWN`` is 1 after that write,
-the hclk copy of ``CORE_READY`` is 1 and no commit is pending. Otherwise it is
+the hclk copy of ``CORE_READY`` is 1 (not consulted during the 16-cycle guard
+after ``hresetn``) and no commit is pending. Otherwise it is
 ignored. A taken commit reads 1 until the scheduler activates the set, with the
 shifts in ``WSHIFT`` from the same transfer, and ``SW_COMMIT`` and ``SW_OWN``
 then read 0 within 18 hclk cycles. A pending commit is cancelled, and reads 0,
-when ``CORE_READY`` falls (``rst_n`` or BIST) or on ``hresetn``. Writing 0 to
+when ``CORE_READY`` falls (``rst_n`` or BIST). After ``hresetn`` the
+register reads 0, while the clk domain keeps its ownership and any pending
+commit until the next register write sends the reset values. Writing 0 to
 ``SW_COMMIT`` has no effect. Software sets ``SW_OWN`` again only after
 ``SW_COMMIT`` reads 0.
 
@@ -359,6 +369,17 @@ Bits 3:0 hold the slot in the radio frame and bits 27:16 the chip in the slot.
 Both fields are sampled in the same clk cycle, at most 14 hclk cycles before
 they are visible. The register reads 0 until the first sample, within 30 hclk
 cycles of ``hresetn`` release.
+
+4.10 COV_BATCH
+--------------
+
+Bits 15:0 count the covariance batches completed since the last ``rst_n`` or
+BIST, wrapping at 16 bits. Writes are ignored. The count is kept in clk and
+sampled like ``SLOT``, so the register lags it by at most 14 hclk cycles.
+``hresetn`` does not clear the count, and the register reads 0 from ``hresetn``
+until the first sample. At 14 lanes a slot completes 128 batches of 16 chips,
+so the covariance share over an interval is 16 times the batches completed in
+it over the chips received.
 
 5 Coefficient window
 ====================
@@ -547,13 +568,13 @@ Specification, section 7.3.
 | ``rst_n``   | TAP              | Served normally. A run is aborted, and Capture-DR shows busy = 0 and done = 0. A start  |
 |             |                  | request not yet taken runs after the clear.                                             |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
-| ``hresetn`` | AHB              | The transfer in progress is abandoned. A window access that the clk side had already    |
-|             |                  | passed on completes there, so a write may take effect. A transfer in the first ``hclk`` |
-|             |                  | cycle after release is accepted. A register access completes with no wait state, and a  |
-|             |                  | window access waits for the 16-cycle guard and the reset configuration.                 |
+| ``hresetn`` | AHB              | The transfer in progress is abandoned. A transfer already passed to clk either          |
+|             |                  | completes there, so a write may take effect, or is dropped. A transfer in the first     |
+|             |                  | ``hclk`` cycle after release is accepted. A register access completes with no wait      |
+|             |                  | state, and a window access waits for the 16-cycle guard and then runs normally.         |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
-| ``hresetn`` | samples, chips   | ``CTRL.ENABLE`` = 0 reaches clk within 30 hclk cycles of release and stops the frames.  |
-|             |                  | Chips already queued drain.                                                             |
+| ``hresetn`` | samples, chips   | No effect. The clk domain keeps the configuration last sent, so frames, alignment and   |
+|             |                  | the active set carry on until software writes a register.                               |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
 | ``trst_n``  | TAP              | A shift in progress is lost. The register leaves reset on the second ``tck`` edge after |
 |             |                  | release, before the TAP controller can reach Capture-DR, so no access after release is  |

@@ -24,7 +24,7 @@ tree, shared by the filter, the covariance estimate and the solver in a 40-cycle
 chip frame. The block holds 21 single-port SRAMs. No partition is hardened,
 because the fixed latency leaves no register stage for a partition boundary. The
 requirements estimate 108,000 cells, and trial synthesis of the present RTL
-gives 173,000 to 193,000 (section 9.1).
+gives 170,000 to 193,000 (section 9.1).
 
 Samples enter on the west edge and are written to all sample banks. Each lane
 pair reads only the sample and coefficient banks beside it, so no crossbar spans
@@ -720,17 +720,19 @@ domain, which ``test_mode`` bypasses. ``hresetn`` is released synchronously to
 removal timed.
 
 The minimum length of each reset is given below with what it clears. No reset
-needs to be longer to clear a handshake, because the hclk requests are levels
-that persist through ``rst_n``, and a guard of 16 ``hclk`` cycles after
-``hresetn`` covers an access that the clk side had already passed on.
+needs to be longer to clear a handshake. The hclk requests are levels that
+persist through ``rst_n``. A request that ``hresetn`` withdraws is finished in
+clk without an acknowledge, and a guard of 16 hclk cycles after ``hresetn``
+covers an acknowledge that was already up and the synchronizers into hclk.
 
 +-------------+--------------------------------------------------+---------------------------------------------------+
 | Reset       | Minimum low time                                 | What it clears                                    |
 +=============+==================================================+===================================================+
 | ``rst_n``   | 2 clk cycles, clk running                        | all clk registers, then the bank clear            |
 +-------------+--------------------------------------------------+---------------------------------------------------+
-| ``hresetn`` | 2 hclk cycles                                    | all hclk registers, and the crossing channels     |
-|             |                                                  | restart 16 hclk cycles after release              |
+| ``hresetn`` | 2 hclk cycles                                    | all hclk registers except the payload of the last |
+|             |                                                  | transfer, and the crossing channels restart 16    |
+|             |                                                  | hclk cycles after release                         |
 +-------------+--------------------------------------------------+---------------------------------------------------+
 | ``trst_n``  | 2 tck cycles with tck running, any length with   | the TAP user register and its synchronizers       |
 |             | tck stopped                                      |                                                   |
@@ -749,17 +751,19 @@ domains keep running.
 +=============+========================================================================================================+
 | ``rst_n``   | The clk domain is reset and its banks are cleared with ``CORE_READY`` = 0. Both sets become invalid,   |
 |             | the FIFOs empty, ``chpN_valid`` goes low, a running solve is abandoned and the block is unaligned. The |
-|             | clk copy of the configuration takes its reset values until the next command on the channel, at the     |
+|             | clk copy of the configuration takes its reset values until the next configuration transfer, at the     |
 |             | latest the resend when ``CORE_READY`` rises, so the core can run with ``ENABLE`` = 0 for up to about 8 |
-|             | hclk cycles after that. The hclk registers keep their values, but a pending commit is cancelled and    |
-|             | events not yet carried to hclk (at most the last 14 hclk cycles) are lost. A BIST run in progress is   |
-|             | aborted and its fail bits cleared. A start request not yet taken is kept and runs after the clear.     |
+|             | hclk cycles after that. The hclk registers keep their values, but a pending commit is cancelled, the   |
+|             | covariance batch count restarts from 0 and events not yet carried to hclk (at most the last 14 hclk    |
+|             | cycles) are lost. Every drop during the clear reaches ``SMP_DROP``. A BIST run in progress is aborted  |
+|             | and its fail bits cleared. A start request not yet taken is kept and runs after the clear.             |
 +-------------+--------------------------------------------------------------------------------------------------------+
-| ``hresetn`` | The registers return to their reset values, and the reset configuration reaches clk within 30 hclk     |
-|             | cycles of release. ``ENABLE`` = 0 then stops the frames and makes the block unaligned, the FIFOs       |
-|             | drain, ownership of the next set returns to the solver and a commit pending in clk is cancelled. A     |
-|             | window access that the clk side had already passed on completes there. The banks, the active set and   |
-|             | BIST are kept.                                                                                         |
+| ``hresetn`` | The registers return to their reset values. The clk domain is not touched, except that a transfer in   |
+|             | flight either completes in clk or is dropped, and nothing is sent after the release. Frames,           |
+|             | alignment, the active set, ownership and a commit pending in clk carry on until software writes a      |
+|             | register, and that write sends the whole hclk configuration, with reset values for the fields not      |
+|             | written since. Sticky bits and ``SMP_DROP`` restart from 0, and events in a sample in flight are lost. |
+|             | The covariance batch count and BIST are kept.                                                          |
 +-------------+--------------------------------------------------------------------------------------------------------+
 | ``trst_n``  | The user data register clears. A BIST run in progress continues to its end, and the register shows     |
 |             | busy, then done and the fail bits. A start request that the clk side has not yet answered is           |
@@ -893,9 +897,10 @@ stages, and the crossings are listed below.
 | clk   | hclk  | snapshot request and           | synchronizer                         | ``u_regs.u_sync_snap_req``,    |
 |       |       | acknowledge                    |                                      | ``u_sync_snap_ack``            |
 +-------+-------+--------------------------------+--------------------------------------+--------------------------------+
-| clk   | hclk  | events, drop count, slot and   | qualified by the synchronized        | ``u_regs.snap_events_h``,      |
-|       |       | chip (snapshot)                | snapshot acknowledge                 | ``snap_drops_h``, ``slot_h``,  |
-|       |       |                                |                                      | ``chip_slot_h``                |
+| clk   | hclk  | events, drop count, slot, chip | qualified by the synchronized        | ``u_regs.snap_events_h``,      |
+|       |       | and batch count (snapshot)     | snapshot acknowledge                 | ``snap_drops_h``, ``slot_h``,  |
+|       |       |                                |                                      | ``chip_slot_h``,               |
+|       |       |                                |                                      | ``cov_batch_h``                |
 +-------+-------+--------------------------------+--------------------------------------+--------------------------------+
 | tck   | clk   | BIST start, a four-phase level | synchronizer                         | ``u_mbist.u_sync_start``       |
 |       |       | request                        |                                      |                                |
@@ -937,8 +942,8 @@ The L has three quarters of the box's area, 0.75 x W x W / 1.5 = W^2 / 2. With
 A the placed area of cells and SRAMs, 62% utilization over the L, not over the
 bounding box, gives W = sqrt(2 A / 0.62) and H = W / 1.5. The derivation is
 shown below. The first column uses the cell area of the requirements, and the
-second the largest trial synthesis of the RTL so far (173,000 to 193,000
-cells).
+second the largest of the trial syntheses of the RTL so far, which gave
+170,000 to 193,000 cells.
 
 ==================================================  ==========================  ==========================
 Item                                                First estimate              Present outline
@@ -1237,7 +1242,8 @@ The runs are selected by the plusarg ``test`` and are listed below.
 +==================+====================================================================================================+
 | ``filter``       | filter and output rounding with software-loaded sets, carrier 1 at full scale, random word spacing |
 +------------------+----------------------------------------------------------------------------------------------------+
-| ``workload``     | both carriers at the highest input rate with the solver over two slots, the four figures and the   |
+| ``workload``     | both carriers at the highest input rate with the solver over two slots, the solver's set read back |
+|                  | through the window, the figures ``mcps``, ``latency_cycles`` and ``cov_share_pct``, and the        |
 |                  | activity for power                                                                                 |
 +------------------+----------------------------------------------------------------------------------------------------+
 | ``ownership``    | a set loaded and committed over the window while the solver runs                                   |

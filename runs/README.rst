@@ -1,0 +1,34 @@
+..
+   ============================================================================
+   README.rst : table of layout and synthesis runs
+   ============================================================================
+
+####
+Runs
+####
+
+Every run that decided something is listed below, with a short record of its
+cause and fix in the file named in the last column. Slacks are at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.19 ns setup uncertainty, ideal
+clocks before the clock tree. Cells are counted without buffers and ties.
+
+1 Run table
+===========
+
+The runs below are in the order in which they were made.
+
+===  ============================  ==========  ========  ========  ========  =========  ========  ===========  ===============
+Run  Stage reached                 Die (um)    Cells     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  Area (mm2)   Record
+===  ============================  ==========  ========  ========  ========  =========  ========  ===========  ===============
+1    synthesis                     3350x2230   186,952   -2.419    -7425     n/a        n/a       4.95         first_synthesis
+2    placement                     3990x2660   186,952   -0.264    -0.928    -0.734     n/a       5.685        outline
+3    placement                     3990x2660   178,136   +0.082    0.000     -0.715     n/a       5.441        outline
+4    placement, trial global rt.   3990x2660   167,846   +0.035    0.000     -0.732     17,186    5.331        outline
+5    placement, trial global rt.   3990x2660   165,571   +0.147    0.000     -0.695     10,967    5.229        outline
+6    placement (commit 8aee66c)    3990x2660   162,420   +0.076    0.000     -0.696     n/a       5.167        integration
+===  ============================  ==========  ========  ========  ========  =========  ========  ===========  ===============
+
+Run 1's slack is the synthesis estimate with ideal wires, before any repair.
+Hold is before the clock tree and hold repair, so it is not a result. Area is
+the placed design area with the SRAMs (1.524 mm2 of them). No run has reached
+detailed routing yet.
