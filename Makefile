@@ -121,10 +121,11 @@ groute: $(BUILD)/9_groute.odb
 decap:  $(BUILD)/10_decap.odb
 route:  $(BUILD)/11_route.odb
 
-$(BUILD)/9_groute.png: $(BUILD)/9_groute.odb flow/congestion.tcl
-	$(PICTURE) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || (tail -20 $(BUILD)/congestion.log; exit 1)
+# Global route stops on overflow, so the map reads the report beside the spares DEF
+$(BUILD)/9_groute_congestion.png: $(BUILD)/9_groute_congestion.rpt scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/8_spares.def $< $(FLOW_HOME)/platforms/ihp-sg13g2/lef $@
 
-congestion: $(BUILD)/9_groute.png
+congestion: $(BUILD)/9_groute_congestion.png
 
 # ---------------------------------------------------------------- picture and checks
 $(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/picture.tcl

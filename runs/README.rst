@@ -32,3 +32,18 @@ Run 1's slack is the synthesis estimate with ideal wires, before any repair.
 Hold is before the clock tree and hold repair, so it is not a result. Area is
 the placed design area with the SRAMs (1.524 mm2 of them). No run has reached
 detailed routing yet.
+
+2 Trials after placement
+========================
+
+The stages after placement ran once, in a scratch folder, on the placement of
+run 5 (record trial_route). They are not part of any run of the table.
+
+=========================================================  =========  ========  =========
+Trial                                                      Overflow   WNS (ns)  Hold (ns)
+=========================================================  =========  ========  =========
+clock tree and repair at both corners, floorplan of run 5  n/a        -0.013    +0.100
+global route, floorplan of run 5                           10,524     n/a       n/a
+pair channels open at both ends, stack channels 100 um     7,636      n/a       n/a
+as above, stack channels 110 um, pair channels 50 um       8,618      -0.109    n/a
+=========================================================  =========  ========  =========
