@@ -43,7 +43,7 @@ package ceq_pkg;
   localparam int CTL_EN       = 9;
   localparam int CTL_CLEAR    = 10;
   localparam int CTL_TAG      = 11;
-  localparam int COV_TAG_W    = 10;
+  localparam int COV_TAG_W    = 11;
   localparam int LANE_CTL_W   = CTL_TAG + COV_TAG_W;
 
   // Lane products, covariance accumulators and buffers

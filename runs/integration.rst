@@ -16,15 +16,25 @@ With all units in, runs ``test=workload``, ``test=ownership`` and
     ceq_sched: pair 3 has not finished batch 2
 
 The assertion asked every pair to finish batch j before batch j + 2 was made
-available. At the highest input rate with the solver at its full budget the
-pairs have only 18 pair-cycles of slack in a batch, all pairs end their last
-segment together, and about 56 sums per carrier then wait for the estimator,
-which takes one sum every 2 cycles per bank. The real limit is the sample
-history: every read of a batch must come before the even word of chip
-base + 49 overwrites the oldest sample that a lag reaches (chip base - 15).
-The assertion now checks that bound, and a second one checks that the done
-pulse comes before the batch two later takes over its ring entry. The
-workload then passes and prints ``cov_share_pct`` 80: no batch is skipped.
+available. A trace of the estimator showed the cause: its one 8-entry FIFO of
+covariance sums served both carriers, and with sums alternating between
+carriers each head waited for the other carrier's write issued 3 cycles
+before. It drained 0.5 sums a cycle against the 0.74 that a batch needs (594
+sums in 800 cycles), and the lanes' result buffers filled behind it. The
+solver, its budget and the window were not involved.
+
+The estimator now has one 4-entry FIFO per carrier and issues from the two in
+turn. The assertion now checks the real limits: every read of a batch must
+come before the even word of chip base + 49 overwrites the oldest sample that
+a lag reaches (chip base - 15), and the done pulse of batch j must come before
+batch j + 2 takes over its ring entry. The measured margin to the history
+bound is 446 to 512 cycles, steady over 134 batches. The workload then passes
+and prints ``cov_share_pct`` 80: no batch is skipped.
+
+A try at shrinking the lane result buffers (12 entries of 47 flops a lane)
+by staggering the pairs' segment ends, or by walking segments in halves, let
+the lag grow without bound at the highest input rate, because five of the
+seven pairs use every lane cycle. The buffers stay at 12 entries.
 
 2 Mutants
 =========
