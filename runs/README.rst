@@ -33,6 +33,11 @@ Hold is before the clock tree and hold repair, so it is not a result. Area is
 the placed design area with the SRAMs (1.524 mm2 of them). No run has reached
 detailed routing yet.
 
+The early sign-off on run 6's placed DEF (commit a26146e, ``make ci`` from an
+empty home) passed sdc 31/31, constrained 26/26 and exceptions 3/3 in every
+mode and corner, with 233,010 timed endpoints and 21 exceptions, in 9 minutes
+on four cores. The whole ``make ci`` took about 20 minutes.
+
 2 Trials after placement
 ========================
 
