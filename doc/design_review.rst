@@ -106,11 +106,11 @@ below.
 |     | banks' backs across 40 um, and with  |          | edge with pins into a channel    | without overflow at the       |
 |     | Metal1 to Metal4 blocked, 560 to 720 |          | that holds its registers, its    | strips, with the congestion   |
 |     | nets had to leave through about 530  |          | coefficient bank sits inward     | map in the run record. The    |
-|     | usable tracks in the gaps.           |          | with pins toward the lanes, and  | latest global route leaves    |
-|     |                                      |          | the gaps between pairs are at    | 10,967 overflow, worst at the |
-|     |                                      |          | least 60 um.                     | mouths of the stack channels  |
-|     |                                      |          |                                  | and then inside the south and |
-|     |                                      |          |                                  | north pair channels.          |
+|     | usable tracks in the gaps.           |          | with pins toward the lanes, and  | trial global route on run 5   |
+|     |                                      |          | the gaps between pairs are at    | 10,524 overflow, worst in the |
+|     |                                      |          | least 60 um.                     | stack channels, which open    |
+|     |                                      |          |                                  | only west, and in the pair    |
+|     |                                      |          |                                  | channels at the core edge.    |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R13 | On rotated SRAMs the Metal4 supply   | serious  | On rotated macros the Metal5     | The power grid check on VDD   |
 |     | bars run horizontally, parallel to   |          | straps lie along the bars and    | and VSS after the grid is     |

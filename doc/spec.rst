@@ -419,7 +419,10 @@ simulation over a whole radio frame at the highest input rate, with the solver
 taking its full budget, the last pair finished batch j at most 53 cycles after
 the frame of chip 20j + 36 started, and the batch was complete in the bank 68
 to 77 cycles after that frame started. No batch was skipped, and the history
-rule of section 3.4 leaves 13 chips (520 cycles) for this lag.
+rule of section 3.4 leaves 13 chips (520 cycles) for this lag. The scheduler
+asserts in simulation that every covariance read of a batch is issued before
+its oldest chip is overwritten, and over 2,700 chips the margin stayed at 446
+to 512 cycles.
 
 Each sample bank takes one access per cycle. Its frame budget at 14 lanes is
 estimated below. A job reads one A word and four B words for 8 pair-cycles, so
@@ -833,7 +836,10 @@ Clock     Port      Period               Role
 ========  ========  ===================  ==============================
 
 Uncertainty is 0.19 ns for setup and 0.05 ns for hold on all clocks in all
-modes. Port budgets are counted from the mean clock arrival at the port
+modes. The clock trees are built with a skew bound of 0.15 ns and at most 8
+sinks per leaf. In the clock-tree trial on the placement of run 5 the clk tree drives 34,900 sinks with a
+latency of 2.32 to 2.46 ns and a skew of 145 ps, and the SRAM clocks hang on its
+leaves. Port budgets are counted from the mean clock arrival at the port
 registers and are given in the Interface document, section 1.
 
 8.2 Modes
@@ -1155,9 +1161,13 @@ Not yet settled: the peak current and the measured drop on each rail.
 Utilization is 62% over the L and is fixed at RTL freeze.
 
 Spare cells take 2% of the cell area, about 69,000 um2 at 3.43 mm2 of cells.
-They are placed in groups on a grid of at most 200 um pitch, about 200 groups
-over the L. On a square grid the farthest point is at 0.71 times the pitch,
-141 um, so no standard cell is more than 150 um from a group. Their inputs are
+They are placed in groups on a grid of at most 200 um pitch. On a square grid
+the farthest point is at 0.71 times the pitch, 141 um, so no standard cell is
+more than 150 um from a group. Each quarter of the box is split into 10 x 7
+tiles of 199.5 x 190 um, a group is placed on the row nearest each tile centre
+inside the L, and a cell still beyond 140 um gets an extra group. The spare-cell trial on
+the placement of run 5 has 211 groups, 5,486 cells and 2.03% of the cell area, with the
+farthest cell 139.0 um from a group. Their inputs are
 tied and they are kept off the scan chains.
 
 Decap fills at least 70% of the row sites left free after the spare cells, and
@@ -1167,8 +1177,7 @@ of cells and spares, so at most 2.94 mm2 of sites stay free and the decap
 target is at most 2.06 mm2, less 70% of the channel and halo area. Metal fill
 meets the density rules on all layers.
 
-Not yet settled: the spare group count and cell mix, and the decap area
-measured after placement.
+Not yet settled: the decap area measured after placement.
 
 12 Test
 =======
@@ -1188,7 +1197,7 @@ stage of a synchronizer, because the crossing check would fail it. In
 ``shift`` the tester drives clk and hclk at 40 ns, and ``scan_en`` is
 distributed by a buffer tree.
 
-At the latest placement about 35,100 flops form chains of 4,386 and 4,387
+In placement run 5 about 35,100 flops form chains of 4,386 and 4,387
 flops, with one lockup latch and a ``scan_en`` tree of about 8,300 buffers and
 inverters at a fanout of at most 8. A chain of 4,387 flops shifts in 175.5 us
 at 25 MHz.
