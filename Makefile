@@ -81,7 +81,7 @@ scan:      $(BUILD)/5_scan.odb
 place:     $(BUILD)/6_place.odb
 
 # ---------------------------------------------------------------- stages after placement
-.PHONY: cts spares groute decap route congestion
+.PHONY: cts spares groute decap route eco final gds views congestion
 
 LATE := flow/settings.tcl flow/corners.tcl
 
@@ -100,6 +100,12 @@ $(BUILD)/decap.stamp: $(BUILD)/9_groute.odb FORCE
 $(BUILD)/route.stamp: $(BUILD)/10_decap.odb FORCE
 	$(call stamp,$(BUILD)/10_decap.def flow/route.tcl $(LATE) $(SDC))
 
+$(BUILD)/eco.stamp: $(BUILD)/11_route.odb FORCE
+	$(call stamp,$(BUILD)/11_route.def flow/eco.tcl $(LATE) $(SDC))
+
+$(BUILD)/final.stamp: $(BUILD)/12_eco.odb FORCE
+	$(call stamp,$(BUILD)/12_eco.def flow/final.tcl $(LATE))
+
 $(BUILD)/7_cts.odb: $(BUILD)/cts.stamp
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)
 
@@ -115,17 +121,57 @@ $(BUILD)/10_decap.odb: $(BUILD)/decap.stamp
 $(BUILD)/11_route.odb: $(BUILD)/route.stamp
 	$(LAYOUT) flow/route.tcl > $(BUILD)/11_route.log 2>&1 || (tail -20 $(BUILD)/11_route.log; exit 1)
 
+$(BUILD)/12_eco.odb: $(BUILD)/eco.stamp
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/12_eco.log 2>&1 || (tail -20 $(BUILD)/12_eco.log; exit 1)
+
+$(BUILD)/13_final.odb: $(BUILD)/final.stamp
+	$(LAYOUT) flow/final.tcl > $(BUILD)/13_final.log 2>&1 || (tail -20 $(BUILD)/13_final.log; exit 1)
+
+# The GDS is streamed from the final DEF with the cells' and SRAMs' layouts
+$(BUILD)/final.gds: $(BUILD)/13_final.odb scripts/def2gds.py flow/settings.tcl
+	python3 scripts/def2gds.py $(BUILD)/final.def $@ $(FLOW_HOME)/platforms/ihp-sg13g2 flow/settings.tcl \
+	  > $(BUILD)/final_gds.log 2>&1 || (tail -20 $(BUILD)/final_gds.log; exit 1)
+
+# Hand-off views, one session a corner
+$(BUILD)/views/ceq_slow.lib: $(BUILD)/13_final.odb flow/views.tcl $(LATE) $(SDC)
+	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || (tail -20 $(BUILD)/views_slow.log; exit 1)
+
+$(BUILD)/views/ceq_fast.lib: $(BUILD)/13_final.odb flow/views.tcl $(LATE) $(SDC)
+	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || (tail -20 $(BUILD)/views_fast.log; exit 1)
+
+views: $(BUILD)/views/ceq_slow.lib $(BUILD)/views/ceq_fast.lib $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/views/
+
 cts:    $(BUILD)/7_cts.odb
 spares: $(BUILD)/8_spares.odb
 groute: $(BUILD)/9_groute.odb
 decap:  $(BUILD)/10_decap.odb
 route:  $(BUILD)/11_route.odb
+eco:    $(BUILD)/12_eco.odb
+final:  $(BUILD)/13_final.odb
+gds:    $(BUILD)/final.gds
 
 # Global route stops on overflow, so the map reads the report beside the spares DEF
 $(BUILD)/9_groute_congestion.png: $(BUILD)/9_groute_congestion.rpt scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/8_spares.def $< $(FLOW_HOME)/platforms/ihp-sg13g2/lef $@
 
 congestion: $(BUILD)/9_groute_congestion.png
+
+# ---------------------------------------------------------------- target checks
+.PHONY: check-decap check-spares check-utilization checks
+
+LEF_DIRS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+check-decap: $(BUILD)/13_final.odb
+	python3 scripts/check_decap.py $(BUILD)/final.def $(LEF_DIRS)
+
+check-spares: $(BUILD)/13_final.odb
+	python3 scripts/check_spares.py $(BUILD)/final.def $(LEF_DIRS)
+
+check-utilization: $(BUILD)/13_final.odb
+	python3 scripts/check_utilization.py $(BUILD)/final.def $(LEF_DIRS) --settings flow/settings.tcl
+
+checks: check-decap check-spares check-utilization
 
 # ---------------------------------------------------------------- picture and checks
 $(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/picture.tcl
@@ -156,6 +202,21 @@ unit:
 
 signoff-bench:
 	signoff run signoff/ceq.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench
+
+# ---------------------------------------------------------------- sign-off
+# The whole flow from a clean checkout, the project's own checks, then the
+# sign-off command on the filled GDS. Its failures are listed in signoff/pending.
+.PHONY: signoff own-checks
+
+own-checks: checks
+	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) reset-check
+
+signoff: gds views
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/ceq.toml -j 2 --out build/signoff/ceq || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 # Sources, bench, then the full-size flow as far as it goes and the early sign-off

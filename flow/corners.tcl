@@ -9,6 +9,11 @@ set corner_views {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# A timing view is written in a session with its own corner alone, so that no
+# other corner's delays leak into it.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner_views [dict filter $corner_views key $::env(VIEW_CORNER)]
+}
 define_corners {*}[dict keys $corner_views]
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which no load

@@ -29,16 +29,20 @@ proc free_area {} {
   return [expr {$area / $dbu / $dbu}]
 }
 
-# ---------------------------------------------------------------- decap
-# The decap cells go in before detailed routing, because placed after it they
-# break the kit's Metal1 spacing rule M1.b.
+# ---------------------------------------------------------------- decap and fill
+# Decap goes in before detailed routing, because placed after it it breaks the
+# kit's Metal1 spacing rule M1.b. Gaps narrower than a decap cell, or left over
+# beside one, take fill cells in the same pass.
 set free_before [free_area]
-filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4}
-set decap_area  [expr {$free_before - [free_area]}]
+filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ---------------------------------------------------------------- fill
-set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
-filler_placement -prefix FILLER_ $fill_cells
+set decap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_decap_* [$master getName]]} {
+    set decap_area [expr {$decap_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
 global_connect
 check_placement -verbose
 

@@ -86,6 +86,72 @@ foreach net {VDD VSS} {
 }
 puts "thinned $thinned Metal5 straps at the inner corner"
 
+# ---------------------------------------------------------------- SRAM pin edges
+# Where a TopMetal1 strap runs along a turned bank's pin edge, its via stacks
+# down to the rails land within half a micron of the pins and shut some in.
+# Whole stacks outside a bank and within the clearance of its signal pins go,
+# with their pads; the rails there keep their stacks under the channel's own
+# strap pair.
+set clearance [expr {round($sram_pin_clearance * $dbu)}]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set rect [$iterm getBBox]
+    lappend boxes [list [expr {[$rect xMin] - $clearance}] [expr {[$rect yMin] - $clearance}] \
+                        [expr {[$rect xMax] + $clearance}] [expr {[$rect yMax] + $clearance}]]
+  }
+  set outline [$inst getBBox]
+  lappend pin_boxes [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] $boxes
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1}]
+}
+
+proc grown {box margin} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+set stacks {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach {outline boxes} $pin_boxes {
+        if {[overlaps $outline $x0 $y0 $x1 $y1] || ![overlaps [grown $outline $clearance] $x0 $y0 $x1 $y1]} continue
+        foreach pin $boxes {
+          if {[overlaps $pin $x0 $y0 $x1 $y1]} {
+            dict set stacks "$net [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]" 1
+          }
+        }
+      }
+    }
+  }
+}
+
+set cleared 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set key "$net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+      if {[dict exists $stacks $key]} {
+        odb::dbSBox_destroy $box
+        incr cleared
+      }
+    }
+  }
+}
+puts "cleared [dict size $stacks] grid via stacks ($cleared shapes) beside SRAM pins"
+
 # ---------------------------------------------------------------- check
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

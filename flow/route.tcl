@@ -28,7 +28,10 @@ write_db  $build/11_route.odb
 write_def $build/11_route.def
 
 # ---------------------------------------------------------------- extracted timing
+# Timing reads the extracted wires only from SPEF
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/11_route.spef
+read_spef $build/11_route.spef
 foreach corner {slow fast} {
   puts "corner $corner"
   report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3

@@ -31,13 +31,17 @@ set bank_256x64      {784.48 118.78}
 set bank_64x64       {784.48 64.36}
 set bank_256x48      {596.48 118.78}
 
-set pair_channel     40.0
+set pair_channel     50.0
 set pair_gap_min     60.0
 set solver_channel   60.0
-set stack_channel    60.0
+set stack_channel    110.0
+set stack_east_gap   100.0
 set stack_back_gap   10.0
 set notch_keepout    10.0
 set macro_halo       4.0
+set mouth_width      80.0
+set channel_pin_band 15.0
+set channel_blockage_soft 1
 
 set south_pairs      {0 1 2}
 set north_pairs      {5 4}
@@ -59,23 +63,28 @@ set pair_depth       [expr {$smp_height + $pair_channel + $coef_height}]
 set stack_width      [lindex $bank_256x48 0]
 set stack_height     [lindex $bank_256x48 1]
 
-# South strip: pairs 0 to 2 and the solver bank, equal gaps between them
-set south_gap        [expr {($core_x1 - $core_x0 - 4 * $pair_width) / 3.0}]
+# South strip: pairs 0 to 2 and the solver bank, equal gaps between them.
+# Pair 0 stands off the west core edge so that its channel opens at both ends.
+set south_gap        [expr {($core_x1 - $core_x0 - $mouth_width - 4 * $pair_width) / 3.0}]
 set south_x          {}
 foreach slot {0 1 2 3} {
-  lappend south_x [expr {$core_x0 + $slot * ($pair_width + $south_gap)}]
+  lappend south_x [expr {$core_x0 + $mouth_width + $slot * ($pair_width + $south_gap)}]
 }
 
 # East end of the long leg: three facing pairs of 256x48 banks over the solver
-# bank, banks of a pair back to back with the next pair
-set stack_x          [expr {$core_x1 - $stack_width}]
+# bank, banks of a pair back to back with the next pair. The stack stands off
+# the east core edge so that each channel also opens to the east.
+set stack_x          [expr {$core_x1 - $stack_east_gap - $stack_width}]
 set stack_y0         [expr {$core_y0 + $smp_height + $solver_channel}]
 set stack_top        [expr {$stack_y0 + 6 * $stack_height + 3 * $stack_channel + 2 * $stack_back_gap}]
 set stack_order      {g_cov[0] g_cov[1] g_cov[2] g_cov[3] g_chan[0] g_chan[1]}
 
 # Short leg: pairs 5 and 4 along the north edge, pairs 6 and 3 rotated on the
-# west edge and beside the inner corner, centred in the height left below
-set north_x          [list $core_x0 [expr {$notch_x - $notch_keepout - $pair_width}]]
+# west edge and beside the inner corner, centred in the height left below.
+# The north pairs stand off the west core edge and the notch so that their
+# channels open at both ends.
+set north_mouth      110.0
+set north_x          [list [expr {$core_x0 + $north_mouth}] [expr {$notch_x - $north_mouth - $pair_width}]]
 set north_y          [expr {$core_y1 - $pair_depth}]
 set side_gap         [expr {($north_y - $notch_y - $pair_width) / 2.0}]
 set side_y           [expr {$notch_y + $side_gap}]
@@ -135,6 +144,7 @@ set sram_bar_pitch   11.24
 set sram_bar_width   2.81
 set sram_bar_starts  {4.26 428.97}
 set sram_bar_sets    16
+set sram_pin_clearance 2.0
 
 # ---------------------------------------------------------------- turned pairs
 # The channel of a turned pair runs across the rows, so its rail pieces reach

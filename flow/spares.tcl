@@ -138,7 +138,7 @@ proc cell_area {master} {
 proc input_count {master} {
   set count 0
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       incr count
     }
   }
@@ -185,7 +185,7 @@ foreach point $points {
     } else {
       set inst [odb::dbInst_create $block $master spare_${group}_$cell]
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           [$inst findITerm [$mterm getName]] connect [lindex $tie_nets [expr {$pin / $tie_fanout}]]
           incr pin
         }

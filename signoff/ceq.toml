@@ -6,11 +6,11 @@ include = "signoff/ceq.limits.toml"
 design  = "design.json"
 
 # The layout flow leaves each stage in build/flow
-patience = 3
+patience = 6
 
 [files]
 synth = "build/flow/synth.v"
-def   = "build/flow/6_place.def"
+def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ---------------------------------------------------------------- modes
@@ -25,6 +25,12 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+
+# ---------------------------------------------------------------- decks
+# Over 10,000 cells the extra rules run at release only, on one core for hours.
+[decks]
+density     = true
+extra_rules = false
 
 # ---------------------------------------------------------------- macros
 [[macro]]
