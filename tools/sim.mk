@@ -13,7 +13,7 @@ SIM_MACROS   := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 SIM_CELLS    := tb/sg13g2_slgcp_1.v
-SIM_BENCH    := $(filter-out tb/ceq_reset_tb.sv,$(sort $(wildcard tb/*.sv)))
+SIM_BENCH    := $(filter-out tb/ceq_reset_tb.sv tb/ceq_scan_tb.sv,$(sort $(wildcard tb/*.sv)))
 SIM_BINARY   := $(SIM_DIR)/obj/Vceq_tb
 SIM_SEED     ?= 1
 
@@ -65,3 +65,38 @@ reset-check: $(SIM_DIR)/reset.f
 	poppy sim -f $(SIM_DIR)/reset.f --top ceq_reset_tb --seed $(SIM_SEED) > $(SIM_DIR)/reset.log 2>&1 \
 	  || (tail -20 $(SIM_DIR)/reset.log; exit 1)
 	tail -1 $(SIM_DIR)/reset.log
+
+# ---------------------------------------------------------------- scan shift
+# Chains traced in the netlist, then shifted in four states from X with hclk
+# in phase, late and early
+SCAN_NETLIST   ?= build/flow/final.v
+SCAN_DIR       ?= build/scan
+SCAN_THREADS   ?= 2
+SCAN_TIMEOUT   ?= 900
+SCAN_HCLK_LAGS ?= 0 8 -8
+SCAN_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: scan-check
+scan-check:
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_hclk*.log
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh \
+	  $(SCAN_CELLS)/sg13g2_stdcell.v $(SIM_MACROS) > $(SCAN_DIR)/chains.log 2>&1; \
+	status=$$?; cat $(SCAN_DIR)/chains.log; \
+	[ $$status -eq 0 ] || { echo "SCAN FAIL"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL +incdir+$(SCAN_DIR) $(SCAN_CELLS)/sg13g2_udp.v $(SCAN_CELLS)/sg13g2_stdcell.v \
+	  $(SIM_MACROS) $(SCAN_NETLIST) tb/ceq_scan_tb.sv > $(SCAN_DIR)/scan.f
+	@failed=0; runs=0; \
+	for lag in $(SCAN_HCLK_LAGS); do \
+	  runs=$$((runs + 1)); \
+	  log=$(SCAN_DIR)/scan_hclk$$lag.log; \
+	  timeout $(SCAN_TIMEOUT) poppy sim -f $(SCAN_DIR)/scan.f --top ceq_scan_tb --seed $(SIM_SEED) -nospecify \
+	    --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) +hclk_lag_ns=$$lag > $$log 2>&1; \
+	  status=$$?; sed -n '/^chain  length/,/^shifted /p' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $$log || grep -q 'SCAN FAIL' $$log; then \
+	    sed '/^chain  length/,/^shifted /d; /^SCAN FAIL$$/d' $$log | tail -10; \
+	    echo "simulator exit $$status"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ] && [ $$runs -gt 0 ]; then echo "SCAN PASS"; else echo "SCAN FAIL"; exit 1; fi
