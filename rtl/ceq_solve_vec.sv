@@ -663,7 +663,14 @@ module ceq_solve_vec (
         if (is_dot) begin
           dot <= dot + s5_term;
         end else begin
-          out_word[63 - 16 * s5_part -: 16] <= z;
+          // Fixed slices rather than a part-select on s5_part. Yosys writes
+          // that select back with a negative base, which Verilator reads as 0.
+          case (s5_part)
+            2'd0:    out_word[63:48] <= z;
+            2'd1:    out_word[47:32] <= z;
+            2'd2:    out_word[31:16] <= z;
+            default: out_word[15:0]  <= z;
+          endcase
           out_or <= out_or | (z ^ {16{z[15]}});
           if (s5_part == 2'd3) begin
             wq_push        <= 1'b1;
