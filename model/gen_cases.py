@@ -402,13 +402,36 @@ def case_ownership():
     case = Case("ownership", seed=3, ctrl=CTRL_ENABLE | CTRL_SOLVE_EN)
     weights, shifts = weights_and_shifts(case)
     case.bring_up(weights, shifts)
-    start_traffic(case, cm.SLOT_CHIPS + 1200)
+
+    # Slot 0 silent, slot 1 at full scale, which saturates the covariance bank
+    case.signal.full_scale = {0: (0, 0), 1: (0, 0)}
+    start_traffic(case, cm.SLOT_CHIPS)
+    case.signal.full_scale = {0: (-2048, -2048), 1: (-2048, -2048)}
+    case.chips_of(1200)
     odd_mark(case)
     second, second_shifts = weights_and_shifts(case)
     case.block.write_ctrl(True, True, sw_own=True)
     case.load_set(second, second_shifts)
     case.block.write_ctrl(True, True, sw_own=True, commit=True)
-    case.chips_of(cm.SLOT_CHIPS - 1201 + 80)
+    case.chips_of(cm.SLOT_CHIPS - 1201)
+    case.signal.full_scale = {}
+    case.chips_of(cm.SLOT_CHIPS - 20)
+
+    # Solver set of slot 1, due at the start of slot 3
+    result = case.block.pending.get(3)
+    assert result is not None and not result["dropped"], "no solver set for slot 1 in the model"
+    solved = []
+    for carrier in range(cm.CARRIERS):
+        taps, _ = result["carriers"][carrier]
+        solved.append([[(int(w.real), int(w.imag)) for w in taps[tap]] for tap in range(cm.TAPS)])
+    case.sets.append((solved, [result["carriers"][c][1] for c in range(cm.CARRIERS)]))
+
+    # Read back in a pause, then a realignment before the boundary abandons it
+    case.send(1, pause=True)
+    case.send(2)
+    case.send(1, sof=True)
+    case.send(1)
+    case.chips_of(60)
     case.block.sticky |= cm.SOLVE_DROPPED
     case.meta[META_SOLVER] = 2
     return case

@@ -156,6 +156,7 @@ module ceq_tb;
   logic        tap_tdi;
   logic        tap_tdo;
 
+  logic        test_mode = 1'b0;
   logic [7:0]  scan_out;
 
   ceq dut (
@@ -194,7 +195,7 @@ module ceq_tb;
     .tap_update  (tap_update),
     .tap_tdi     (tap_tdi),
     .tap_tdo     (tap_tdo),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
@@ -646,6 +647,13 @@ module ceq_tb;
     if (meta[META_SOLVER] == 0) begin
       fail("estimator or solver model missing: chips from slot 2 on were not compared");
     end
+
+    // Clearing SOLVE_EN abandons the solve of slot 1 and keeps the active set
+    reg_expect(STATUS, 32'h1 << SOLVE_BUSY, 32'h1 << SOLVE_BUSY, "SOLVE_BUSY with the solve of slot 1");
+    reg_write(CTRL, ENABLE);
+    repeat (100) @(negedge hclk);
+    reg_expect(STATUS, 32'h1 << SET_VALID, 32'h1 << SOLVE_BUSY | 32'h1 << SET_VALID,
+               "solve abandoned after SOLVE_EN is cleared");
   endtask
 
   // Fixed latency per carrier, within its bound
@@ -702,8 +710,19 @@ module ceq_tb;
     window(1'b1, window_address(value[ACTIVE_SET], 0, 3, 1), 32'h1234_5678, 1'b1, value);
     load_set(1, weight_set);
     reg_write(CTRL, meta[META_CTRL] | SW_OWN | SW_COMMIT);
+
+    // The solver's set of slot 1 is complete before its boundary, then a realignment abandons it
+    u_source.wait_paused();
+    status_read(value);
+    if (value[SOLVE_BUSY] !== 1'b0 || value[SET_VALID] !== 1'b1 || value[ACTIVE_SET] !== 1'(weight_set)) begin
+      fail($sformatf("STATUS %08h late in slot 2: expected the solve done and set %0d active", value, weight_set));
+    end
+    check_set(2, 1 - weight_set);
+    u_source.resume();
     end_checks();
     reg_expect(CTRL, meta[META_CTRL], 32'hF, "SW_OWN and SW_COMMIT clear after the commit");
+    reg_expect(STATUS, 32'(weight_set) << ACTIVE_SET, 32'h1 << SOLVE_BUSY | 32'h1 << ACTIVE_SET,
+               "solve abandoned and the set kept after the realignment");
     reg_write(STATUS, STICKY);
     reg_expect(STATUS, 32'h0, STICKY, "sticky bits after W1C");
   endtask
@@ -788,6 +807,11 @@ module ceq_tb;
     reg_write(WSHIFT, 32'h0);
     u_ahb.transfer(1'b1, WSHIFT + 12'd1, 32'h0000_1500, REGISTER, 3'd0);
     reg_expect(WSHIFT, 32'h0000_1500, 32'hFFFF_FFFF, "WSHIFT after a byte write to lane 1");
+    reg_write(SCRAM1, 32'h0000_1234);
+    u_ahb.transfer(1'b1, SCRAM1 + 12'd2, 32'hFFFE_ABCD, REGISTER, 3'd1);
+    reg_expect(SCRAM1, 32'h0002_1234, 32'hFFFF_FFFF, "SCRAM1 after a halfword write to the upper half");
+    u_ahb.transfer(1'b1, SCRAM1, 32'hFFFD_5678, REGISTER, 3'd1);
+    reg_expect(SCRAM1, 32'h0002_5678, 32'hFFFF_FFFF, "SCRAM1 after a halfword write to the lower half");
     u_ahb.transfer(1'b1, CTRL, 32'h1, ERROR_RESPONSE, 3'd3, 1'b0, '0, '0, "", EARLY);
     reg_expect(CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after a refused 64-bit write");
     reg_write(ID, 32'h0);
@@ -983,6 +1007,18 @@ module ceq_tb;
     bring_up(2);
     u_source.resume();
     end_checks();
+
+    // test_mode takes rst_n past its synchronizer
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    reg_expect(STATUS, 32'h0, 32'h1 << CORE_READY, "CORE_READY while rst_n is low in test_mode");
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    wait_core_ready();
+    reg_expect(STATUS, 32'h10, 32'h17, "STATUS after rst_n in test_mode");
   endtask
 
   // A window read that may end either way, within its bound
