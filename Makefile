@@ -158,7 +158,7 @@ $(BUILD)/9_groute_congestion.png: $(BUILD)/9_groute_congestion.rpt scripts/conge
 congestion: $(BUILD)/9_groute_congestion.png
 
 # ---------------------------------------------------------------- target checks
-.PHONY: check-decap check-spares check-utilization checks
+.PHONY: check-decap check-spares check-utilization check-route checks
 
 LEF_DIRS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
@@ -172,6 +172,10 @@ check-utilization: $(BUILD)/13_final.odb
 	python3 scripts/check_utilization.py $(BUILD)/final.def $(LEF_DIRS) --settings flow/settings.tcl
 
 checks: check-decap check-spares check-utilization
+
+# Router markers and extracted slack after the ECO stage, against the pending list
+check-route: $(BUILD)/12_eco.odb
+	python3 scripts/check_route.py $(BUILD)/11_route_drc.rpt $(BUILD)/12_eco.log signoff/pending
 
 # ---------------------------------------------------------------- picture and checks
 $(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/picture.tcl
@@ -201,16 +205,17 @@ unit:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 signoff-bench:
-	signoff run signoff/ceq.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench
+	signoff run signoff/ceq.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 # ---------------------------------------------------------------- sign-off
 # The whole flow from a clean checkout, the project's own checks, then the
 # sign-off command on the filled GDS. Its failures are listed in signoff/pending.
 .PHONY: signoff own-checks
 
-own-checks: checks
+own-checks: checks check-route
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) reset-check
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
 
 signoff: gds views
 	@status=0; \
@@ -219,5 +224,8 @@ signoff: gds views
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
-# Sources, bench, then the full-size flow as far as it goes and the early sign-off
-ci: lint unit signoff-bench all early
+# Sources, bench and coverage, the full-size flow through detailed routing and
+# the ECO with its router and slack check, the early sign-off on the placed DEF,
+# and equivalence of the last netlist to the RTL
+ci: lint unit signoff-bench all early check-route final
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v

@@ -36,7 +36,7 @@ proc extracted_slack {label} {
 extracted_slack before
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
+puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
 
 set block [ord::get_db_block]
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
@@ -88,6 +88,7 @@ write_def $build/12_eco.def
 
 # ---------------------------------------------------------------- reports
 extracted_slack after
+puts [format "eco: final worst setup %.3f ns, worst hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build/12_eco_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $build/12_eco_paths.txt

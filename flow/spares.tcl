@@ -179,7 +179,7 @@ foreach point $points {
   foreach master $masters {
     if {$master eq $tie_master} {
       set inst [odb::dbInst_create $block $master spare_${group}_tie_[llength $tie_nets]]
-      set net  [odb::dbNet_create $block spare_${group}_tie_[llength $tie_nets]]
+      set net  [odb::dbNet_create $block spare_${group}_low_[llength $tie_nets]]
       [$inst findITerm L_LO] connect $net
       lappend tie_nets $net
     } else {
