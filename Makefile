@@ -14,7 +14,7 @@ RTL      := rtl/ceq_pkg.sv $(filter-out rtl/ceq_pkg.sv,$(sort $(wildcard rtl/*.s
 SDC      := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: all synth floorplan macros pins pdn scan place picture early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan macros pins pdn scan place picture picture-routed early check-floorplan clean-flow FORCE
 
 all: place picture check-floorplan
 
@@ -183,6 +183,13 @@ $(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/picture.tcl
 
 picture: $(BUILD)/6_place.png
 
+# The README's picture of the routed layout
+$(BUILD)/12_eco.png: $(BUILD)/12_eco.odb flow/picture.tcl
+	PICTURE_STAGE=12_eco PICTURE_WIDTH=800 $(PICTURE) flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
+	  || (tail -20 $(BUILD)/picture_routed.log; exit 1)
+
+picture-routed: $(BUILD)/12_eco.png
+
 check-floorplan: $(BUILD)/6_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/6_place.def flow/settings.tcl
 
@@ -215,7 +222,7 @@ signoff-bench:
 own-checks: checks check-route
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) reset-check
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages
 
 signoff: gds views
 	@status=0; \
@@ -228,4 +235,4 @@ signoff: gds views
 # the ECO with its router and slack check, the early sign-off on the placed DEF,
 # and equivalence of the last netlist to the RTL
 ci: lint unit signoff-bench all early check-route final
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages

@@ -5,8 +5,8 @@
 # ---------------------------------------------------------------- outline
 # The die is the bounding box of the L. The notch above y = H/2 and right of
 # x = W/2 belongs to the despreader and holds nothing of ceq.
-set die_width        3990.0
-set die_height       2660.0
+set die_width        4170.0
+set die_height       2780.0
 set site_width       0.48
 set row_height       3.78
 set notch_x          [expr {$die_width / 2.0}]

@@ -8,10 +8,13 @@ design  = "design.json"
 # The layout flow leaves each stage in build/flow
 patience = 6
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -29,7 +32,6 @@ sdc  = ["constraints/mbist.sdc"]
 # ---------------------------------------------------------------- decks
 # Over 10,000 cells the extra rules run at release only, on one core for hours.
 [decks]
-density     = true
 extra_rules = false
 
 # ---------------------------------------------------------------- macros
@@ -57,9 +59,9 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 # ---------------------------------------------------------------- power
 # The chip's TopMetal2 feeds five taps per rail on TopMetal1 along y = H/4,
 # VDD on the strap 6 um west and VSS on the strap 6 um east of W/10, 3W/10,
-# W/2, 7W/10 and 9W/10, for the outline in flow/settings.tcl (3990 x 2660 um).
+# W/2, 7W/10 and 9W/10, for the outline in flow/settings.tcl (4170 x 2780 um).
 [power]
-sources.VDD = [["TopMetal1",  393.00, 665.00], ["TopMetal1", 1191.03, 665.00], ["TopMetal1", 1989.06, 665.00],
-               ["TopMetal1", 2787.09, 665.00], ["TopMetal1", 3585.12, 665.00]]
-sources.VSS = [["TopMetal1",  405.00, 665.00], ["TopMetal1", 1203.03, 665.00], ["TopMetal1", 2001.06, 665.00],
-               ["TopMetal1", 2799.09, 665.00], ["TopMetal1", 3597.12, 665.00]]
+sources.VDD = [["TopMetal1",  411.00, 695.00], ["TopMetal1", 1245.03, 695.00], ["TopMetal1", 2079.06, 695.00],
+               ["TopMetal1", 2913.09, 695.00], ["TopMetal1", 3747.12, 695.00]]
+sources.VSS = [["TopMetal1",  423.00, 695.00], ["TopMetal1", 1257.03, 695.00], ["TopMetal1", 2091.06, 695.00],
+               ["TopMetal1", 2925.09, 695.00], ["TopMetal1", 3759.12, 695.00]]
