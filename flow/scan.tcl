@@ -180,9 +180,16 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set previous [output_net $inst Q]
   }
 
+  # Synthesis ties the scan outputs low. Where that tie net has other loads it
+  # stays, but under a name of its own, so that no internal net bears the
+  # port's name.
   set out [$block findBTerm scan_out\[$chain\]]
-  if {[$out getNet] ne "NULL"} {
+  set tied [$out getNet]
+  if {$tied ne "NULL"} {
     $out disconnect
+    if {[$tied getName] eq [$out getName]} {
+      $tied rename scan_tie_$chain
+    }
   }
   $out connect $previous
   puts "scan chain $chain: [llength $flops] flops"

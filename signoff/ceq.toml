@@ -49,6 +49,17 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name   = ["*u_macro/A_DOUT*"]
 reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 64 fF that their tables reach"
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "lockup latch of chain 7 between its hclk and clk flops, put in by the scan stage"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "htrans[0]"]
+reason = "the AHB-Lite slave ignores burst type and protection, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
