@@ -60,6 +60,46 @@ what   = "unread_input"
 names  = ["hburst", "hprot", "htrans[0]"]
 reason = "the AHB-Lite slave ignores burst type and protection, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
 
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in.aligned", "u_mbist.busy", "u_mbist.core_ready", "u_mbist.done", "u_regs.cmd_ack_c", "u_regs.cmd_req_h",
+          "u_regs.snap_ack_c", "u_regs.snap_req_h", "u_sched.active_set", "u_sched.set_valid", "u_tapdr.start_req",
+          "u_regs.solve_busy_c"]
+reason = "single-bit levels and four-phase request and acknowledge flags, each into a two-stage ceq_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_trst_sync.stage1", "u_trst_sync.stage2"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer on tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_chan[*].u_chan_bank.u_collar.fail", "g_cov[*].u_cov_bank.u_collar.fail", "g_pair[*].u_coef_bank.u_collar.fail",
+          "g_pair[*].u_smp_bank.u_collar.fail", "u_vec_bank.u_collar.fail"]
+to     = ["u_tapdr.fail_hold"]
+reason = "the fail bits hold still once BIST ends, and the TAP register loads them only after u_mbist.done has crossed to tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.p_write", "u_regs.p_wdata", "u_regs.p_tap", "u_regs.p_set", "u_regs.p_carrier", "u_regs.p_ant",
+          "u_regs.p_wshift", "u_regs.p_window", "u_regs.p_sw_own", "u_regs.p_solve_en", "u_regs.p_scram",
+          "u_regs.p_enable", "u_regs.p_commit_pending", "u_regs.p_commit_new"]
+reason = "hclk command words held from cmd_req_h until its acknowledge returns; clk loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.r_rdata_c", "u_regs.r_err_c", "u_regs.snap_events", "u_regs.snap_drops", "u_regs.snap_slot",
+          "u_regs.snap_batches", "u_regs.snap_chip"]
+reason = "clk results and snapshots held from their acknowledge until the next request; hclk loads them on the synchronized acknowledge"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
