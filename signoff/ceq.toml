@@ -60,12 +60,20 @@ what   = "unread_input"
 names  = ["hburst", "hprot", "htrans[0]"]
 reason = "the AHB-Lite slave ignores burst type and protection, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
 
+# ---------------------------------------------------------------- equivalence
+# Layout repair rebuilds some cones with the scheduler's lane control bits, so
+# these registers match the synthesized netlist only in reachable states.
+# The project's own proof (make equiv) shows the routed netlist sequentially
+# equal to the synthesized one from reset.
+[[retimed]]
+registers = ["u_sched.lane_ctl", "g_pair[*].g_lane[*].u_lane.s1_conj"]
+reason    = "next-state logic rebuilt by layout repair; equal from reset by the project's own sequential proof"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_in.aligned", "u_mbist.busy", "u_mbist.core_ready", "u_mbist.done", "u_regs.cmd_ack_c", "u_regs.cmd_req_h",
-          "u_regs.snap_ack_c", "u_regs.snap_req_h", "u_sched.active_set", "u_sched.set_valid", "u_tapdr.start_req",
-          "u_regs.solve_busy_c"]
+          "u_regs.snap_ack_c", "u_regs.snap_req_h", "u_sched.active_set", "u_sched.set_valid", "u_tapdr.start_req"]
 reason = "single-bit levels and four-phase request and acknowledge flags, each into a two-stage ceq_sync"
 
 [[crossing]]
