@@ -46,10 +46,11 @@ below.
 |     | boundary. At 6 lanes the covariance  |          | to the covariance, 85 at 6       | assertions at 14 lanes.       |
 |     | then gets 81 against 83.3.           |          | lanes.                           |                               |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
-| R4  | The solver lane was lane 13, in pair | minor    | The solve runs on the pair       | Not yet settled: placement    |
-|     | 6 on the short leg's west edge, 3 to |          | nearest the covariance and       | run record with the length    |
-|     | 4.5 mm from its R and p banks at the |          | solver banks (pair 2).           | and slack of the solve        |
-|     | east of the long leg.                |          |                                  | operand paths.                |
+| R4  | The solver lane was lane 13, in pair | minor    | The solve runs on the pair       | Run 11, slow corner,          |
+|     | 6 on the short leg's west edge, 3 to |          | nearest the covariance and       | extracted: the solve operand  |
+|     | 4.5 mm from its R and p banks at the |          | solver banks (pair 2).           | paths between ceq_solve and   |
+|     | east of the long leg.                |          |                                  | pair 2 meet with 1.73 ns or   |
+|     |                                      |          |                                  | more.                         |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R5  | A covariance product component       | minor    | Each product is rounded by 11    | The model test with           |
 |     | reaches 2^23, and a slot adds 2,048  |          | bits before it is added, and     | full-scale samples            |
@@ -79,9 +80,10 @@ below.
 |     | solve and the filter read power-up   |          | ``rst_n`` and after BIST,        | with the model, so a chip     |
 |     | weights and history, and gate-level  |          | samples and window accesses are  | before the first set fails.   |
 |     | simulation starts from random and    |          | refused meanwhile, and           | The four-state reset check    |
-|     | all-ones contents.                   |          | ``chpN_valid`` stays low until a | (make reset-check). Not yet   |
-|     |                                      |          | set is active.                   | settled: gate-level run from  |
-|     |                                      |          |                                  | a random start state.         |
+|     | all-ones contents.                   |          | ``chpN_valid`` stays low until a | (make reset-check). The sign- |
+|     |                                      |          | set is active.                   | off gate-level run of run 10, |
+|     |                                      |          |                                  | which starts from a random    |
+|     |                                      |          |                                  | state.                        |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R9  | A two-stage release synchronizer on  | serious  | ``hresetn`` is released          | test=reset_ahb,               |
 |     | ``hresetn`` holds the registers in   |          | synchronously by the AHB system  | test=reset_clk and            |
@@ -98,19 +100,17 @@ below.
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R11 | The east-end banks sat on bank pair  | serious  | Bank pair 3 moves to the short   | The floorplan check in CI     |
 |     | 3's site, 4 x 784.48 + 3 x 40 =      |          | leg's east edge, rotated with    | (scripts/check_floorplan.py). |
-|     | 3,258 um of the 3,350 um leg, so the |          | pins west. The south strip holds | Not yet settled: global route |
-|     | rotated banks covered pair 3's pin   |          | pairs 0 to 2 and the solver      | without overflow.             |
+|     | 3,258 um of the 3,350 um leg, so the |          | pins west. The south strip holds | Runs 10 and 11 route with 0   |
+|     | rotated banks covered pair 3's pin   |          | pairs 0 to 2 and the solver      | violations.                   |
 |     | edge.                                |          | bank.                            |                               |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
-| R12 | Coefficient banks faced the sample   | serious  | Each sample bank sits at the     | Not yet settled: global route |
-|     | banks' backs across 40 um, and with  |          | edge with pins into a channel    | without overflow at the       |
-|     | Metal1 to Metal4 blocked, 560 to 720 |          | that holds its registers, its    | strips, with the congestion   |
-|     | nets had to leave through about 530  |          | coefficient bank sits inward     | map in the run record. The    |
-|     | usable tracks in the gaps.           |          | with pins toward the lanes, and  | trial global route on run 5   |
-|     |                                      |          | the gaps between pairs are at    | 10,524 overflow, worst in the |
-|     |                                      |          | least 60 um.                     | stack channels, which open    |
-|     |                                      |          |                                  | only west, and in the pair    |
-|     |                                      |          |                                  | channels at the core edge.    |
+| R12 | Coefficient banks faced the sample   | serious  | Each sample bank sits at the     | Run 10: every channel open at |
+|     | banks' backs across 40 um, and with  |          | edge with pins into a channel    | both ends with a soft         |
+|     | Metal1 to Metal4 blocked, 560 to 720 |          | that holds its registers, its    | blockage beyond its pin       |
+|     | nets had to leave through about 530  |          | coefficient bank sits inward     | bands; 92 tracks of global-   |
+|     | usable tracks in the gaps.           |          | with pins toward the lanes, and  | route overflow before repair, |
+|     |                                      |          | the gaps between pairs are at    | 0 router violations (record   |
+|     |                                      |          | least 60 um.                     | first_route).                 |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R13 | On rotated SRAMs the Metal4 supply   | serious  | On rotated macros the Metal5     | The power grid check on VDD   |
 |     | bars run horizontally, parallel to   |          | straps lie along the bars and    | and VSS after the grid is     |
@@ -118,11 +118,11 @@ below.
 |     | connects them.                       |          |                                  | outline), and the sign-off    |
 |     |                                      |          |                                  | macro and grid checks.        |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
-| R14 | At the inner corner the traffic      | minor    | Metal2 and Metal4 carry the      | Not yet settled: global route |
-|     | between the legs crosses y = H/2 and |          | traffic between the legs there   | congestion map at the inner   |
-|     | needs vertical layers, but Metal5    |          | and Metal5 the traffic along     | corner in the run record.     |
-|     | runs horizontally only.              |          | them. The Metal5 straps are      |                               |
-|     |                                      |          | thinned, not removed.            |                               |
+| R14 | At the inner corner the traffic      | minor    | Metal2 and Metal4 carry the      | Runs 10 and 11: no global-    |
+|     | between the legs crosses y = H/2 and |          | traffic between the legs there   | route overflow at the inner   |
+|     | needs vertical layers, but Metal5    |          | and Metal5 the traffic along     | corner and 0 router           |
+|     | runs horizontally only.              |          | them. The Metal5 straps are      | violations (record            |
+|     |                                      |          | thinned, not removed.            | first_route).                 |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | S1  | A released ``rst_n`` can fall in mid | serious  | After ``rst_n`` or BIST both     | test=reset_clk, test=mbist    |
 |     | radio frame, and the 256-cycle clear |          | sets are invalid, and the        | and test=resets, each ending  |

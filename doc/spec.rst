@@ -945,32 +945,31 @@ routing obstructions on all layers up to TopMetal2, and the GDS boundary and
 the abstract draw the L. The die is the bounding box.
 
 The L has three quarters of the box's area, 0.75 x W x W / 1.5 = W^2 / 2. With
-A the placed area of cells and SRAMs, 62% utilization over the L, not over the
-bounding box, gives W = sqrt(2 A / 0.62) and H = W / 1.5. The derivation is
-shown below. The first column uses the cell area of the requirements, and the
-second the largest of the trial syntheses of the RTL so far, which gave
-170,000 to 193,000 cells.
+A the area of the routed cells and the SRAMs, without fill and decap, 62%
+utilization over the L, not over the bounding box, gives W = sqrt(2 A / 0.62)
+and H = W / 1.5. The outline was fixed at RTL freeze from the routed area of
+run 8 on the earlier outline. It is derived below, with the first estimate from
+the requirements beside it.
 
 ==================================================  ==========================  ==========================
-Item                                                First estimate              Present outline
+Item                                                First estimate              Outline at RTL freeze
 ==================================================  ==========================  ==========================
 RM_IHPSG13_1P_256x64, 784.48 x 118.78 um, 8 macros  0.745 mm2                   0.745 mm2
 RM_IHPSG13_1P_64x64, 784.48 x 64.36 um, 7 macros    0.353 mm2                   0.353 mm2
 RM_IHPSG13_1P_256x48, 596.48 x 118.78 um, 6 macros  0.425 mm2                   0.425 mm2
-standard cells                                      1.95 mm2                    3.43 mm2
-placed area A                                       3.47 mm2                    4.95 mm2
-L area at 62%                                       5.60 mm2                    7.99 mm2
-width W and height H                                3,350 x 2,230 um            3,990 x 2,660 um
-L area as built                                     5.60 mm2                    7.96 mm2 (62.2%)
-notch                                               x > 1,675 um, y > 1,115 um  x > 1,995 um, y > 1,330 um
+standard cells                                      1.95 mm2                    3.857 mm2 (run 8, routed)
+area A                                              3.47 mm2                    5.381 mm2
+L area at 62%                                       5.60 mm2                    8.68 mm2
+width W and height H                                3,350 x 2,230 um            4,170 x 2,780 um
+L area as built                                     5.60 mm2                    8.694 mm2
+utilization as routed                               n/a                         61.8% (run 10)
+notch                                               x > 1,675 um, y > 1,115 um  x > 2,085 um, y > 1,390 um
 ==================================================  ==========================  ==========================
 
 The core lies on the 0.48 x 3.78 um site grid, from (4.80, 7.56) to
-(3,984.96, 2,653.56) um at the present outline. The figures below are for that
-outline.
-
-Not yet settled: the outline fixed at RTL freeze from the synthesized cell area
-by the rule above.
+(4,164.96, 2,774.52) um. Synthesis gives 167,171 cells and 2.943 mm2 of cells
+before layout; buffers, the clock trees, hold repair and spares bring the
+routed design to 3.86 mm2 of cells.
 
 9.2 Regions
 -----------
@@ -993,34 +992,36 @@ south, near the pins     ``ceq_regs``, ``ceq_tapdr`` and ``ceq_mbist``
 =======================  ================================================================================
 
 A bank pair has its sample bank at the edge, with pins inward into a channel of
-at least 40 um that holds rows for its read, write and BIST registers, and its
-coefficient bank inward, with pins toward the lanes. A pair is therefore at
-least 118.78 + 40 + 64.36 = 223.14 um deep. Nets leave the channels through the
-gaps between pairs, which also carry the south pins. The strips fit as listed
-below.
+50 um that holds rows for its read, write and BIST registers, and its
+coefficient bank inward, with pins toward the lanes. A pair is therefore
+118.78 + 50 + 64.36 = 233.14 um deep. The SRAMs block Metal1 to Metal4, so a
+channel drains only through its two ends. Every channel therefore opens at both
+ends, and a soft placement blockage covers it beyond a 15 um band along each
+pin edge, so that only the bank's own registers and repair buffers sit inside.
+The strips fit as listed below.
 
 +-------------------------+-----------------------------------------------+-------------+----------------------------+
 | Strip                   | Contents                                      | Length (um) | Room (um)                  |
 +=========================+===============================================+=============+============================+
-| long leg south          | 4 macros of 784.48 and 3 gaps of 280.6, at    | 3,979.8     | 3,980.2 (core width)       |
-|                         | least 60                                      |             |                            |
+| long leg south          | 80 um mouth, 4 macros of 784.48 and 3 gaps of | 4,160.0     | 4,160.2 (core width)       |
+|                         | 314.1                                         |             |                            |
 +-------------------------+-----------------------------------------------+-------------+----------------------------+
-| long leg east           | 6 macros of 118.78, 3 channels of 60 or more, | 927.7       | 1,330 - 189.0 = 1,141.0    |
-|                         | 2 gaps of 10 or more, 60 above the solver     |             |                            |
-|                         | bank                                          |             |                            |
+| long leg east           | 6 macros of 118.78, 3 channels of 110, 2 gaps | 1,075.1     | 1,390 - 189.0 = 1,201.0    |
+|                         | of 10, 60 above the solver bank, 100 um clear |             |                            |
+|                         | of the east core edge                         |             |                            |
 +-------------------------+-----------------------------------------------+-------------+----------------------------+
-| short leg north         | 2 pairs of 784.48 with a gap of 411.2, 10 um  | 1,980.2     | 1,990.2                    |
-|                         | clear of x = W/2                              |             |                            |
+| short leg north         | 2 pairs of 784.48, 110 um mouths at both ends | 2,080.2     | 2,080.2                    |
+|                         | and 291.3 between the pairs                   |             |                            |
 +-------------------------+-----------------------------------------------+-------------+----------------------------+
-| short leg west and east | turned pairs, 784.48 high                     | 784.48      | 2,426.76 - 1,330 = 1,096.8 |
+| short leg west and east | turned pairs, 784.48 high                     | 784.48      | 2,541.38 - 1,390 = 1,151.4 |
 +-------------------------+-----------------------------------------------+-------------+----------------------------+
 
 The turned pairs are centred in the height left below the north strip, with
-159.3 um below and 153.0 um above them. The channel of a turned pair runs
-across the rows, so its rail pieces reach the grid only where a TopMetal1 strap
-pair passes. Each such channel is widened from 40 um until it holds one strap
-pair with 2 um to spare, to 109.2 um on the west pair and 59.5 um on the east
-pair.
+183.5 um below and above them. The channel of a turned pair runs across the
+rows, so its rail pieces reach the grid only where a TopMetal1 strap pair
+passes. Each such channel is widened from 50 um until it holds one strap pair
+with 2 um to spare, which leaves 50.2 um on the west pair and 67.5 um on the
+east pair.
 
 9.3 Macro placement
 -------------------
@@ -1032,33 +1033,33 @@ MX mirrors a macro about the x axis, so that pins on its bottom edge face north.
 =========================  ========  ========  ===========  =========
 Instance                   x         y         Orientation  Pins face
 =========================  ========  ========  ===========  =========
-``g_pair[0].u_smp_bank``   4.80      7.56      MX           north
-``g_pair[0].u_coef_bank``  4.80      170.10    MX           north
-``g_pair[1].u_smp_bank``   1,069.92  7.56      MX           north
-``g_pair[1].u_coef_bank``  1,069.92  170.10    MX           north
-``g_pair[2].u_smp_bank``   2,135.04  7.56      MX           north
-``g_pair[2].u_coef_bank``  2,135.04  170.10    MX           north
-``u_vec_bank``             3,200.16  7.56      MX           north
-``g_cov[0].u_cov_bank``    3,388.32  189.00    MX           north
-``g_cov[1].u_cov_bank``    3,388.32  370.44    R0           south
-``g_cov[2].u_cov_bank``    3,388.32  502.74    MX           north
-``g_cov[3].u_cov_bank``    3,388.32  684.18    R0           south
-``g_chan[0].u_chan_bank``  3,388.32  816.48    MX           north
-``g_chan[1].u_chan_bank``  3,388.32  997.92    R0           south
-``g_pair[3].u_coef_bank``  1,741.92  1,489.32  R270         west
-``g_pair[3].u_smp_bank``   1,865.76  1,489.32  R270         west
-``g_pair[6].u_smp_bank``   4.80      1,489.32  R90          east
-``g_pair[6].u_coef_bank``  232.80    1,489.32  R90          east
-``g_pair[4].u_coef_bank``  1,200.48  2,426.76  R0           south
-``g_pair[4].u_smp_bank``   1,200.48  2,532.60  R0           south
-``g_pair[5].u_coef_bank``  4.80      2,426.76  R0           south
-``g_pair[5].u_smp_bank``   4.80      2,532.60  R0           south
+``g_pair[0].u_smp_bank``   84.48     7.56      MX           north
+``g_pair[0].u_coef_bank``  84.48     177.66    MX           north
+``g_pair[1].u_smp_bank``   1,183.20  7.56      MX           north
+``g_pair[1].u_coef_bank``  1,183.20  177.66    MX           north
+``g_pair[2].u_smp_bank``   2,281.92  7.56      MX           north
+``g_pair[2].u_coef_bank``  2,281.92  177.66    MX           north
+``u_vec_bank``             3,380.16  7.56      MX           north
+``g_cov[0].u_cov_bank``    3,468.48  189.00    MX           north
+``g_cov[1].u_cov_bank``    3,468.48  419.58    R0           south
+``g_cov[2].u_cov_bank``    3,468.48  551.88    MX           north
+``g_cov[3].u_cov_bank``    3,468.48  782.46    R0           south
+``g_chan[0].u_chan_bank``  3,468.48  914.76    MX           north
+``g_chan[1].u_chan_bank``  3,468.48  1,145.34  R0           south
+``g_pair[3].u_coef_bank``  1,824.00  1,576.26  R270         west
+``g_pair[3].u_smp_bank``   1,956.00  1,576.26  R270         west
+``g_pair[6].u_smp_bank``   4.80      1,576.26  R90          east
+``g_pair[6].u_coef_bank``  173.76    1,576.26  R90          east
+``g_pair[4].u_coef_bank``  1,190.40  2,540.16  R0           south
+``g_pair[4].u_smp_bank``   1,190.40  2,653.56  R0           south
+``g_pair[5].u_coef_bank``  114.72    2,540.16  R0           south
+``g_pair[5].u_smp_bank``   114.72    2,653.56  R0           south
 =========================  ========  ========  ===========  =========
 
 Rows are cut around each macro with a 4 um halo, and no row piece is shorter
 than 20 um. The covariance banks of one carrier face each other across a
 channel, as do the two channel banks, and each channel opens west toward
-``ceq_est`` and ``ceq_solve``.
+``ceq_est`` and ``ceq_solve`` and east into a 100 um gap along the core edge.
 
 9.4 Pins and layers
 -------------------
@@ -1069,11 +1070,11 @@ below.
 +-----------------------------------------+------------------------------------------+--------+----------------------+
 | Pins                                    | Edge                                     | Layer  | Span (um)            |
 +=========================================+==========================================+========+======================+
-| ``clk``, ``rst_n``, ``smp_*``           | west, x = 0                              | Metal3 | y 270.7 to 1,290.0   |
+| ``clk``, ``rst_n``, ``smp_*``           | west, x = 0                              | Metal3 | y 280.7 to 1,350.0   |
 +-----------------------------------------+------------------------------------------+--------+----------------------+
-| ``chp0_*``                              | notch west inner edge, x = W/2           | Metal3 | y 1,336.0 to 1,482.0 |
+| ``chp0_*``                              | notch west inner edge, x = W/2           | Metal3 | y 1,396.0 to 1,567.5 |
 +-----------------------------------------+------------------------------------------+--------+----------------------+
-| ``chp1_*``                              | notch south inner edge, y = H/2          | Metal2 | x 2,001.0 to 2,055.0 |
+| ``chp1_*``                              | notch south inner edge, y = H/2          | Metal2 | x 2,091.0 to 2,145.0 |
 +-----------------------------------------+------------------------------------------+--------+----------------------+
 | ``test_mode``, scan and TAP (26 pins)   | south, gap between pairs 0 and 1         | Metal2 | 6 um inside the gap  |
 +-----------------------------------------+------------------------------------------+--------+----------------------+
@@ -1106,7 +1107,7 @@ Layer      Direction   Width (um)  Pitch (um)    Remark
 =========  ==========  ==========  ============  =====================================================
 Metal1     horizontal  0.44        row           rails along the rows
 Metal5     horizontal  2.0         52.92         offset 13.23, 0.8 um wide within 300 um of (W/2, H/2)
-TopMetal1  vertical    6.0         W/45 = 88.67  VDD and VSS 12 um apart, anchored at the taps
+TopMetal1  vertical    6.0         W/45 = 92.67  VDD and VSS 12 um apart, anchored at the taps
 =========  ==========  ==========  ============  =====================================================
 
 Metal1 rails are joined to TopMetal1 by via stacks, and Metal5 straps to
@@ -1122,7 +1123,7 @@ the traffic along the legs, and their via pads keep their width.
 ---------
 
 The chip's TopMetal2 feeds five taps per rail on TopMetal1 along the long leg's
-center line, y = H/4 = 665.0 um. None lies over the short leg, which is fed
+center line, y = H/4 = 695.0 um. None lies over the short leg, which is fed
 through TopMetal1 alone. The VDD tap sits about 6 um west and the VSS tap 6 um
 east of each nominal position, on the TopMetal1 strap pair there. The tap
 positions are listed below.
@@ -1130,15 +1131,16 @@ positions are listed below.
 ===  =============  ==========  ==========
 Tap  Nominal x      VDD x (um)  VSS x (um)
 ===  =============  ==========  ==========
-1    W/10 = 399     393.00      405.00
-2    3W/10 = 1,197  1,191.03    1,203.03
-3    W/2 = 1,995    1,989.06    2,001.06
-4    7W/10 = 2,793  2,787.09    2,799.09
-5    9W/10 = 3,591  3,585.12    3,597.12
+1    W/10 = 417     411.00      423.00
+2    3W/10 = 1,251  1,245.03    1,257.03
+3    W/2 = 2,085    2,079.06    2,091.06
+4    7W/10 = 2,919  2,913.09    2,925.09
+5    9W/10 = 3,753  3,747.12    3,759.12
 ===  =============  ==========  ==========
 
-The straps lie on the 88.67 um pitch from the first tap, so the later taps sit
-up to 0.12 um from their nominal positions.
+The straps lie on the 92.67 um pitch from the first tap, so the later taps sit
+up to 0.12 um from their nominal positions. Core via stacks within 2 um of an
+SRAM signal pin are removed, because they shut in pins of the turned banks.
 
 10.3 Static IR drop
 -------------------
@@ -1160,24 +1162,31 @@ Not yet settled: the peak current and the measured drop on each rail.
 
 Utilization is 62% over the L and is fixed at RTL freeze.
 
-Spare cells take 2% of the cell area, about 69,000 um2 at 3.43 mm2 of cells.
+Spare cells take 2% of the cell area, about 77,000 um2 at 3.77 mm2 of cells.
 They are placed in groups on a grid of at most 200 um pitch. On a square grid
 the farthest point is at 0.71 times the pitch, 141 um, so no standard cell is
 more than 150 um from a group. Each quarter of the box is split into 10 x 7
-tiles of 199.5 x 190 um, a group is placed on the row nearest each tile centre
-inside the L, and a cell still beyond 140 um gets an extra group. The spare-cell trial on
-the placement of run 5 has 211 groups, 5,486 cells and 2.03% of the cell area, with the
-farthest cell 139.0 um from a group. Their inputs are
-tied and they are kept off the scan chains.
+tiles, a group is placed on the row nearest each tile centre inside the L, and
+a cell still beyond 140 um gets an extra group. Every input of a spare cell,
+clock pins included, is tied low, and spares are kept off the scan chains.
 
 Decap fills at least 70% of the row sites left free after the spare cells, and
-is inserted before detailed routing. Fill cells take the rest. At the present
-outline the L has 7.96 - 1.52 = 6.44 mm2 outside the macros and holds 3.50 mm2
-of cells and spares, so at most 2.94 mm2 of sites stay free and the decap
-target is at most 2.06 mm2, less 70% of the channel and halo area. Metal fill
-meets the density rules on all layers.
+is inserted before detailed routing, because decap placed after it breaks the
+kit's Metal1 spacing rule. Decap and fill cells go in one pass, largest first,
+so fill cells take only the gaps that no decap cell fits. Metal fill meets the
+density rules on all layers and goes in after the ECO stage.
 
-Not yet settled: the decap area measured after placement.
+The results of run 10 are listed below, measured on the filled layout by the
+project's own checks.
+
+======================  ==============================================  ==========
+Target                  Measured                                        Limit
+======================  ==============================================  ==========
+utilization over the L  61.8% (3.847 mm2 of cells, 1.524 mm2 of SRAMs)  62%
+spare cells             2.04%, 232 groups of 22 cells                   2%
+spare reach             118.2 um to the farthest cell                   150 um
+decap                   92.1% of 1,688,705 free sites                   70%
+======================  ==============================================  ==========
 
 12 Test
 =======
@@ -1197,10 +1206,11 @@ stage of a synchronizer, because the crossing check would fail it. In
 ``shift`` the tester drives clk and hclk at 40 ns, and ``scan_en`` is
 distributed by a buffer tree.
 
-In placement run 5 about 35,100 flops form chains of 4,386 and 4,387
-flops, with one lockup latch and a ``scan_en`` tree of about 8,300 buffers and
-inverters at a fanout of at most 8. A chain of 4,387 flops shifts in 175.5 us
-at 25 MHz.
+In run 10, 34,239 flops form seven chains of 4,280 flops and one of 4,279 with
+the lockup latch, and ``scan_en`` is driven by a buffer tree at a fanout of at
+most 8. A chain of 4,280 flops shifts in 171.2 us at 25 MHz. The scan shift
+simulation of the routed netlist passes every chain with hclk in phase, 8 ns
+late and 8 ns early.
 
 12.2 Memory BIST
 ----------------

@@ -48,3 +48,31 @@ congestion and timing worse. Wider stack channels cut the overflow at their
 mouths by a third, while wider pair channels moved the congestion into the
 pair channels. The remaining overflow is the first work of the routing
 stages: no run has been taken to detailed routing.
+
+4 Outline at RTL freeze
+=======================
+
+The RTL was frozen at commit fd16b9e, the solver's write fix, after which the
+bench, the coverage check and the equivalence proofs passed. The outline was
+then fixed from run 8, the first routed run on 3,990 x 2,660 um, at 62% over
+the L. Synthesis alone gives 2.943 mm2 of cells, but buffers, the clock trees,
+hold repair and spares bring the routed design to 3.857 mm2, so the routed
+area is the one held to the target.
+
+=========================  ==================  ==================
+Figure                     Run 8               Run 10
+=========================  ==================  ==================
+die (um)                   3,990 x 2,660       4,170 x 2,780
+L area                     7.960 mm2           8.694 mm2
+routed cells               3.857 mm2           3.847 mm2
+utilization over the L     67.6%               61.8%
+extracted WNS, slow        +0.035 ns           +0.021 ns after ECO
+extracted hold, worst      +0.049 ns           +0.101 ns after ECO
+router violations          0                   0
+=========================  ==================  ==================
+
+W = sqrt(2 x 5.381 / 0.62) = 4,166 um, rounded up to 4,170 um with H = W / 1.5.
+Run 10 routed with -0.049 ns of setup before the ECO stage; the ECO added 429
+buffers, resized 54 cells and put in 339 hold buffers into the sites of the
+removed decap and fill cells, rerouted them with no violation, and restored
+decap and fill.

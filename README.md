@@ -7,46 +7,64 @@ pilot, and solves for new weights by conjugate gradients every slot. Equalized c
 the HS-DSCH despreader. The block holds 21 SRAMs and has AHB-Lite registers and a memory BIST user register on the
 chip's TAP. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Placement of ceq, run 6](doc/images/ceq_placement.png)
+![Routed layout of ceq, run 11](doc/images/ceq_routed.png)
 
-Placement of run 6 (commit 8aee66c): the L outline with the northeast notch blocked, the SRAM strips along the
-edges and the east stack of covariance and channel banks.
+Routed layout of run 11 (commit 8b0d122, `make picture-routed`): the L outline of 4,170 x 2,780 um with the northeast
+notch blocked, the SRAM strips along the edges with their channels open at both ends, and the east stack of
+covariance and channel banks.
 
-**The design is not signed off.** The layout has reached placement only; no clock tree, routing, GDS or whole
-sign-off run belongs to the committed flow yet.
+**The design is not signed off.** One whole sign-off run has run on the filled GDS of run 10; its misses are listed
+in `signoff/pending` with their figures, and the results below say which figures come from it.
 
 ## Targets
 
+Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in `runs/README.rst`.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per carrier | 3.84 Mcps or more | 3.875 Mcps | bench `test=workload`, commit 492cf04 |
-| Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, commit 492cf04 |
-| Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, commit 492cf04 |
-| Memories passing BIST through the TAP | 21 | 21 (RTL) | bench `test=mbist`; final netlist not simulated |
-| Placed setup slack, slow corner, ideal clocks | 0 ns or more | +0.076 ns | runs/ run 6, commit 8aee66c |
-| Utilization over the L | 62% | 64.9% at 3,990 x 2,660 um | runs/ run 6 (outline not frozen) |
-| Cells | about 108,000 | 162,420 without buffers and ties | runs/ run 6 |
-| Setup and hold, every mode and corner, extracted | no negative slack | not run | |
-| Static IR drop | 1.6% at peak workload | not run | |
-| Antennas, DRC, LVS, fill | clean | not run | |
-| Decap share, spare cells | 70% of free sites, 2% of cell area | not run | |
-| Mutants | sign-off bars | not run: the bench fails on the RTL as Yosys reads it | signoff/pending |
-
+| Throughput per carrier | 3.84 Mcps or more | 3.875 Mcps | bench `test=workload`, sign-off run of run 10 |
+| Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, sign-off run of run 10 |
+| Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off run of run 10 |
+| Bench coverage, lines and branches | 90% | 98.9% and 98.0% | sign-off coverage check, commit ef84836 |
+| Mutants caught | 85% | 76.7% (23 of 30) | signoff/pending |
+| Utilization over the L | 62%, fixed at RTL freeze | 61.8% | run 10, `make check-utilization` |
+| Cells | about 108,000 | 167,171 synthesized | run 10 |
+| Router violations | none | 0 | runs 10 and 11, `make check-route` |
+| Setup and hold after ECO, flow extraction | no negative slack | +0.021 ns setup, +0.101 ns hold | runs 10 and 11 |
+| Decap in free sites | 70% | 92.1% | run 10, `make check-decap` |
+| Spare cells | 2% of cell area, 150 um reach | 2.04%, 118.2 um | run 10, `make check-spares` |
+| Scan shift through all 8 chains | every chain | pass, 7 x 4,280 and 4,279 flops | run 10, `make scan-check` |
+| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 10, `make equiv` |
+| Four-state reset run | no unknown control output | pass | `make reset-check` |
+| Antennas | none | 0 | sign-off run of run 10 |
+| Power grid, placement | clean | pass | sign-off run of run 10 |
+| Structure, crossings, equivalence (sign-off) | pass | structure pass (run 11); crossings and equivalence open | signoff/pending, runs/signoff_run.rst |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | not read yet | sign-off run of run 10 |
+| Static IR drop at peak workload | 1.6% | not read yet | sign-off run of run 10 |
+| DRC, LVS, fill density | clean | not read yet | sign-off run of run 10 |
+| Memory BIST in the final netlist | 21 memories pass | not read yet | sign-off gatesim of run 10 |
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
-of each.
+of each. The RTL was frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2 with
+the SRAMs); the outline was fixed from it at 4,170 x 2,780 um, and the spec gives the five taps per rail.
 
 ## Tests
 
-The test command is `make ci` (`.ci/run` calls it). It lints the RTL, runs the model's unit tests, runs the sign-off
-command's lock, design, bench and mutant checks, synthesizes and places the full-size design, checks the placement
-against the floorplan and scan targets (`scripts/check_floorplan.py`), and runs the sign-off command's early check on
-the placed DEF. Other targets: `make bench` (all testbench runs), `make reset-check` (four-state reset run),
-`make all` (synthesis to placement), and `make cts spares groute decap route` for the stages after placement, which
-are still being brought up.
+The test command is `make ci` (`.ci/run` calls it). It lints the RTL, runs the model's unit tests, and runs the
+sign-off command's lock, design, bench, coverage and mutant checks. It then synthesizes the full-size design, takes it
+through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
+DEF, clock trees, spares, global and detailed routing and the ECO stage, fails on a router violation or negative slack
+that `signoff/pending` does not list (`scripts/check_route.py`), fills the metal and proves the last netlist equal to
+the RTL. It passed at commit 6207f06 from an empty home in 47 minutes.
+
+`make signoff` rebuilds everything from a clean checkout to the filled GDS and the hand-off views, runs the project's
+own checks (`make own-checks`: decap, spares, utilization, route, scan shift, four-state reset and equivalence) and
+then the whole sign-off run. Other targets: `make bench`, `make all` (synthesis to placement), the single stages
+`synth floorplan macros pins pdn scan place cts spares groute decap route eco final gds views`, and `make congestion`
+for a map of the global-route overflow.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off, and the synthesis,
 place-and-route, simulation and equivalence tools named in `tools/README.rst`, with their versions and the step that
-each runs. It also uses Verilator, OpenROAD (pictures), Python 3 with NumPy, and the IHP SG13G2 kit under
+each runs. It also uses Verilator, OpenROAD (pictures), KLayout's Python module (the GDS stream), Python 3 with NumPy, and the IHP SG13G2 kit under
 `$PDK_ROOT` and the flow platform under `$FLOW_HOME`. Build output goes to `build/`.
