@@ -73,6 +73,6 @@ router violations          0                   0
 
 W = sqrt(2 x 5.381 / 0.62) = 4,166 um, rounded up to 4,170 um with H = W / 1.5.
 Run 10 routed with -0.049 ns of setup before the ECO stage; the ECO added 429
-buffers, resized 54 cells and put in 339 hold buffers into the sites of the
+buffers, resized 54 cells and put 339 hold buffers into the sites of the
 removed decap and fill cells, rerouted them with no violation, and restored
 decap and fill.

@@ -3,9 +3,9 @@
    signoff_run.rst : first whole sign-off run on the filled GDS
    ============================================================================
 
-######################################
+#######################################
 First whole sign-off run, runs 10 to 12
-######################################
+#######################################
 
 1 Runs
 ======
