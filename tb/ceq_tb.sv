@@ -61,6 +61,11 @@ module ceq_tb;
   localparam int CLEAR_MAX   = 2000;
   localparam int BIST_MAX    = 20000;
 
+  // Exact clear timing: clk edges from rst_n high to the synchronized
+  // release, and from there to the edge that raises CORE_READY
+  localparam int RST_N_SYNC  = 2;
+  localparam int CLEAR_EDGES = 266;
+
   // Latency from the odd word to its chip, clk cycles at 14 lanes
   localparam int LATENCY_MAX [2] = '{16, 21};
 
@@ -583,6 +588,14 @@ module ceq_tb;
   task automatic run_filter();
     logic [31:0] value;
     bring_up(0, 1'b1);
+
+    // Register writes while the commit waits for alignment must not cancel it
+    repeat (20) @(negedge hclk);
+    reg_write(CTRL, meta[META_CTRL] | SW_OWN | SW_COMMIT);
+    reg_write(SCRAM0, meta[META_SCRAM0]);
+    repeat (20) @(negedge hclk);
+    reg_expect(CTRL, meta[META_CTRL] | SW_OWN | SW_COMMIT, 32'hF, "commit pending after a second commit write");
+
     u_source.resume();
     repeat (400) @(negedge clk);
     status_read(value);
@@ -965,6 +978,7 @@ module ceq_tb;
   task automatic run_reset_clk();
     logic [31:0] value;
     longint release_cycle;
+    bit on_time;
 
     bring_up(0);
     u_source.resume();
@@ -974,19 +988,36 @@ module ceq_tb;
     u_source.wait_mark(1);
     pulse_rst_n(RST_N_MIN);
     release_cycle = clk_cycle;
-    window(1'b0, window_address(0, 0, 0, 0), 32'h0, 1'b1, value, 3'd2, 1'b0, EARLY);
-    reg_expect(STATUS, 32'h0, 32'h1 << CORE_READY, "CORE_READY just after rst_n");
+    fork
+      begin
+        window(1'b0, window_address(0, 0, 0, 0), 32'h0, 1'b1, value, 3'd2, 1'b0, EARLY);
+        reg_expect(STATUS, 32'h0, 32'h1 << CORE_READY, "CORE_READY just after rst_n");
+      end
 
-    // Words while the banks clear are dropped and counted
-    for (int i = 0; i < 3; i++) begin
-      repeat (20) @(negedge clk);
-      u_source.drive_word(96'(i + 7), 1'b1);
-    end
-    if (clk_cycle - release_cycle > 200) begin
-      fail("bench: words after rst_n came later than 200 cycles");
-    end
+      // Words while the banks clear are dropped and counted
+      begin
+        for (int i = 0; i < 3; i++) begin
+          repeat (20) @(negedge clk);
+          u_source.drive_word(96'(i + 7), 1'b1);
+        end
+        if (clk_cycle - release_cycle > 200) begin
+          fail("bench: words after rst_n came later than 200 cycles");
+        end
+
+        // The word at the edge that raises CORE_READY still meets the clear and
+        // is counted, the word at the next edge is ignored
+        u_source.drive_words_at(96'h5A, release_cycle + RST_N_SYNC + CLEAR_EDGES, 2, on_time);
+        if (!on_time) begin
+          fail("bench: words at the end of the clear came late");
+        end
+      end
+    join
     wait_core_ready();
-    reg_expect(SMP_DROP, 32'h3, 32'hFFFF, "SMP_DROP for words during the clear");
+
+    // The last drop comes with the rise of CORE_READY and takes up to 18 hclk
+    // cycles to reach the count, like a sticky event
+    repeat (18) @(negedge hclk);
+    reg_expect(SMP_DROP, 32'h4, 32'hFFFF, "SMP_DROP for words during the clear");
     reg_expect(STATUS, 32'h10, 32'h17, "STATUS after rst_n");
     bring_up(1);
     u_source.resume();

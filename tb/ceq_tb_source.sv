@@ -109,6 +109,25 @@ module ceq_tb_source #(
     smp_sof   <= 1'b0;
   endtask
 
+  // Words at count consecutive rising edges, the first at the edge that takes
+  // cycle to first_edge; on_time is 0 if that edge had already passed
+  task automatic drive_words_at(input logic [95:0] data, input longint first_edge, input int count,
+                                output bit on_time);
+    @(negedge clk);
+    on_time = cycle < first_edge;
+    while (cycle < first_edge - 1) begin
+      @(negedge clk);
+    end
+    for (int i = 0; i < count; i++) begin
+      smp_valid <= 1'b1;
+      smp_sof   <= 1'b0;
+      smp_data  <= data;
+      drives.push_back(cycle);
+      @(negedge clk);
+    end
+    smp_valid <= 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Player
   // --------------------------------------------------------------------------
