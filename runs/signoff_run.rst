@@ -75,7 +75,33 @@ layout repair rebuilt. The project's own proof (``make equiv``) shows the
 routed netlist equal to the synthesized one from reset, so those registers are
 listed as retimed, and their fan-out then rests on the command's random runs.
 
-4 Not yet read
+4 Mutants
+=========
+
+The mutants check catches 24 of 30 mutants over all modules (80% against
+85%) and 19 of 20 in control, after bench checks for a repeated commit while
+unaligned and for the reset release edge caught two more. For the six
+survivors no effect at the ports was found, for the reasons below, so they
+stay listed rather than covered by a test that cannot see them.
+
+=================================  ==============================================================
+Mutant                             Why no port sees it
+=================================  ==============================================================
+``ceq_solve_vec`` dot never reset  the clear that follows every reset zeroes it, and so does the
+                                   start of each dot product before it is read
+``ceq_solve`` drain count          it shortens a 63-cycle drain that ends long before the next
+                                   slot's data can arrive
+``ceq_sram`` coefficient dout      the read register follows the macro at every edge, and its
+reset                              readers are in reset or clearing while it differs
+``ceq_est`` discard push           a discarded push writes a queue slot that is written again
+                                   before any read
+``ceq_sched`` window served flag   repeated window accesses read the same data or write the same
+                                   word, and their extra acknowledges meet an idle handshake
+``ceq_solve`` x_len bit 0          a solution length of 1 needs all 64 elements to cancel to one
+                                   bit, which no input reaches
+=================================  ==============================================================
+
+5 Not yet read
 ==============
 
 The remaining checks of the run (rtl, coverage, mutants, gatesim, power, IR
