@@ -743,8 +743,10 @@ covers an acknowledge that was already up and the synchronizers into hclk.
 
 After ``rst_n`` the banks are cleared through their BIST ports in the same
 sequence as BIST without the March test (section 7.4). ``CORE_READY`` returns
-266 clk cycles after the synchronized reset is released, 269 cycles after
-``rst_n`` rises.
+266 clk cycles after the synchronized reset is released, that is at the 268th
+rising clk edge after ``rst_n`` rises (two edges through the synchronizer).
+A sample word taken at that edge is still refused and counted in
+``SMP_DROP``, and the word at the next edge is accepted.
 
 What a reset of one domain alone does is given below. In each case the other
 domains keep running.
