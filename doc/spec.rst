@@ -746,7 +746,7 @@ sequence as BIST without the March test (section 7.4). ``CORE_READY`` returns
 266 clk cycles after the synchronized reset is released, that is at the 268th
 rising clk edge after ``rst_n`` rises (two edges through the synchronizer).
 A sample word taken at that edge is still refused and counted in
-``SMP_DROP``, and the word at the next edge is accepted.
+``SMP_DROP``, and a word at the next edge is no longer counted.
 
 What a reset of one domain alone does is given below. In each case the other
 domains keep running.
