@@ -139,7 +139,9 @@ $(BUILD)/views/ceq_slow.lib: $(BUILD)/13_final.odb flow/views.tcl $(LATE) $(SDC)
 $(BUILD)/views/ceq_fast.lib: $(BUILD)/13_final.odb flow/views.tcl $(LATE) $(SDC)
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || (tail -20 $(BUILD)/views_fast.log; exit 1)
 
+# The abstract's obstructions are cut back to the L, so the notch stays free
 views: $(BUILD)/views/ceq_slow.lib $(BUILD)/views/ceq_fast.lib $(BUILD)/final.gds
+	python3 scripts/lef_notch.py $(BUILD)/views/ceq_box.lef $(BUILD)/views/ceq.lef flow/settings.tcl
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/views/
 
 cts:    $(BUILD)/7_cts.odb

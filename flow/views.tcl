@@ -24,6 +24,6 @@ write_timing_model $views/ceq_$corner.lib
 
 # ---------------------------------------------------------------- abstract and SDC
 if {$corner eq "slow"} {
-  write_abstract_lef $views/ceq.lef
+  write_abstract_lef $views/ceq_box.lef
   write_sdc $views/ceq_func.sdc
 }
