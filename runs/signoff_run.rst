@@ -101,9 +101,36 @@ reset                              readers are in reset or clearing while it dif
                                    bit, which no input reaches
 =================================  ==============================================================
 
-5 Not yet read
+5 Stopped whole run and the checks in groups
+============================================
+
+The whole run on run 10 was stopped after 2 hours, with 12 checks ended. Its
+DRC was then in the density deck, where each window rule (M1Fil.h, M1Fil.k,
+M2Fil.h and so on) took about 16 minutes on the 8.7 mm2 L, so the deck alone
+would have needed about four hours; the front-end deck ran beside it at about
+2.5 minutes a rule. Power, IR drop, timing, LVS, gate-level simulation and
+mutants had not started, because DRC held both job slots.
+
+The checks were then run in two groups on run 11, which the committed flow
+builds (commit 8b0d122 and the configuration of d72fc08): DRC alone
+(``--only drc -j 1``), and every other layout, timing and netlist check
+together. The results read so far are listed below.
+
+============  ==========  ============================================================
+Check         Result      Figure or cause
+============  ==========  ============================================================
+structure     pass        7 of 7, with the lockup latch and ignored inputs listed
+equiv         pass        6 of 6, with the rebuilt registers listed as retimed
+grid          pass        7 of 7
+antenna       pass        0 violations
+============  ==========  ============================================================
+
+6 Not yet read
 ==============
 
-The remaining checks of the run (rtl, coverage, mutants, gatesim, power, IR
-drop, routing, DRC, LVS, parasitics, slack, clocks, electrical and the
-constraint checks) had not ended when this record was written.
+When this record was written, the group runs had not yet given slack,
+electrical, clocks, corners, parasitics, the constraint checks, routing,
+power, IR drop, LVS, macros, gate-level simulation (memory BIST in the final
+netlist), rtl and crossings, nor DRC. Coverage passes in CI (98.9% of lines,
+98.0% of branches) and mutants stand at 24 of 30 from the bench runs. No
+figure of these checks is claimed until it is read.

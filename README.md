@@ -13,8 +13,10 @@ Routed layout of run 11 (commit 8b0d122, `make picture-routed`): the L outline o
 notch blocked, the SRAM strips along the edges with their channels open at both ends, and the east stack of
 covariance and channel banks.
 
-**The design is not signed off.** One whole sign-off run has run on the filled GDS of run 10; its misses are listed
-in `signoff/pending` with their figures, and the results below say which figures come from it.
+**The design is not signed off.** A whole sign-off run on the filled GDS of run 10 was stopped after 2 hours in its
+DRC density deck; the checks then ran in two groups on run 11 (`runs/signoff_run.rst`). Timing with the sign-off
+extraction, IR drop, DRC, LVS and gate-level simulation had not given a result when this was written. The misses found
+so far are in `signoff/pending` with their figures.
 
 ## Targets
 
@@ -36,13 +38,14 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Scan shift through all 8 chains | every chain | pass, 7 x 4,280 and 4,279 flops | run 10, `make scan-check` |
 | Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 10, `make equiv` |
 | Four-state reset run | no unknown control output | pass | `make reset-check` |
-| Antennas | none | 0 | sign-off run of run 10 |
-| Power grid, placement | clean | pass | sign-off run of run 10 |
-| Structure, crossings, equivalence (sign-off) | pass | structure pass (run 11); crossings and equivalence open | signoff/pending, runs/signoff_run.rst |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | not read yet | sign-off run of run 10 |
-| Static IR drop at peak workload | 1.6% | not read yet | sign-off run of run 10 |
-| DRC, LVS, fill density | clean | not read yet | sign-off run of run 10 |
-| Memory BIST in the final netlist | 21 memories pass | not read yet | sign-off gatesim of run 10 |
+| Antennas | none | 0 | sign-off runs of runs 10 and 11 |
+| Power grid, placement | clean | pass | sign-off runs of runs 10 and 11 |
+| Structure and equivalence (sign-off) | pass | pass, 7 of 7 and 6 of 6 | run 11 |
+| Clock-domain crossings (sign-off) | every crossing listed and safe | open: one synchronizer fed by a state decode | signoff/pending |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | not read yet | run 11 |
+| Static IR drop at peak workload | 1.6% | not read yet | run 11 |
+| DRC, LVS, fill density | clean | not read yet | run 11 |
+| Memory BIST in the final netlist | 21 memories pass | not read yet | run 11 |
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
 of each. The RTL was frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2 with
 the SRAMs); the outline was fixed from it at 4,170 x 2,780 um, and the spec gives the five taps per rail.
