@@ -123,14 +123,23 @@ structure     pass        7 of 7, with the lockup latch and ignored inputs liste
 equiv         pass        6 of 6, with the rebuilt registers listed as retimed
 grid          pass        7 of 7
 antenna       pass        0 violations
+placement     pass        3 of 3
+crossings     open        8 of 10: every listed crossing holds; the SOLVE_BUSY
+                          synchronizer fed by a state decode is the one open item
+lvs           pass        12 of 12, the SRAMs compared at their pins
+power         pass        5 of 5, activity from the workload run on the final netlist
 ============  ==========  ============================================================
+
+The DRC group run was stopped after 66 minutes in the density deck, still at
+its Metal1 and Metal2 window rules, to keep memory for the other group. DRC
+needs a session of its own of about five hours at this die size.
 
 6 Not yet read
 ==============
 
-When this record was written, the group runs had not yet given slack,
+When this record was written, the group run had not yet given slack,
 electrical, clocks, corners, parasitics, the constraint checks, routing,
-power, IR drop, LVS, macros, gate-level simulation (memory BIST in the final
-netlist), rtl and crossings, nor DRC. Coverage passes in CI (98.9% of lines,
+IR drop, macros, gate-level simulation (memory BIST in the final netlist) and
+rtl, and DRC had not run to its end. Coverage passes in CI (98.9% of lines,
 98.0% of branches) and mutants stand at 24 of 30 from the bench runs. No
 figure of these checks is claimed until it is read.

@@ -14,8 +14,9 @@ notch blocked, the SRAM strips along the edges with their channels open at both 
 covariance and channel banks.
 
 **The design is not signed off.** A whole sign-off run on the filled GDS of run 10 was stopped after 2 hours in its
-DRC density deck; the checks then ran in two groups on run 11 (`runs/signoff_run.rst`). Timing with the sign-off
-extraction, IR drop, DRC, LVS and gate-level simulation had not given a result when this was written. The misses found
+DRC density deck; the checks then ran in two groups on run 11 (`runs/signoff_run.rst`). LVS, power, crossings as listed,
+structure and equivalence have passed there. Timing with the sign-off extraction, IR drop and gate-level simulation had
+not given a result when this was written, and DRC has not run to its end (its density rules need about five hours). The misses found
 so far are in `signoff/pending` with their figures.
 
 ## Targets
@@ -44,7 +45,8 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Clock-domain crossings (sign-off) | every crossing listed and safe | open: one synchronizer fed by a state decode | signoff/pending |
 | Setup and hold, every mode and corner, sign-off extraction | no negative slack | not read yet | run 11 |
 | Static IR drop at peak workload | 1.6% | not read yet | run 11 |
-| DRC, LVS, fill density | clean | not read yet | run 11 |
+| LVS | clean | pass, 12 of 12 | run 11 |
+| DRC and fill density | clean | not run to its end | run 11 |
 | Memory BIST in the final netlist | 21 memories pass | not read yet | run 11 |
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
 of each. The RTL was frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2 with
