@@ -128,7 +128,17 @@ crossings     open        8 of 10: every listed crossing holds; the SOLVE_BUSY
                           synchronizer fed by a state decode is the one open item
 lvs           pass        12 of 12, the SRAMs compared at their pins
 power         pass        5 of 5, activity from the workload run on the final netlist
+macros        pass        15 of 15
+ir            fail        3.50% on VDD (42 mV) and 3.43% on VSS (41.1 mV), limit 1.6%
 ============  ==========  ============================================================
+
+The static drop is worst at the north-west end of the short leg, beside pair
+5's sample bank (911.6, 2687.1 um for VDD), about 2,000 um from the nearest tap.
+The five taps lie along y = H/4 on the long leg, as the chip plan fixes them,
+so the short leg draws its current through TopMetal1 straps of 6 um at a
+92.67 um pitch and Metal5 straps of 2 um, thinned at the inner corner. The fix
+is a heavier grid over the short leg (wider or paired TopMetal1 straps there,
+wider Metal5), to be judged by the IR check between layouts.
 
 The DRC group run was stopped after 66 minutes in the density deck, still at
 its Metal1 and Metal2 window rules, to keep memory for the other group. DRC
@@ -139,7 +149,7 @@ needs a session of its own of about five hours at this die size.
 
 When this record was written, the group run had not yet given slack,
 electrical, clocks, corners, parasitics, the constraint checks, routing,
-IR drop, macros, gate-level simulation (memory BIST in the final netlist) and
-rtl, and DRC had not run to its end. Coverage passes in CI (98.9% of lines,
+gate-level simulation (memory BIST in the final netlist) and rtl, and DRC had
+not run to its end. Coverage passes in CI (98.9% of lines,
 98.0% of branches) and mutants stand at 24 of 30 from the bench runs. No
 figure of these checks is claimed until it is read.
