@@ -130,6 +130,11 @@ lvs           pass        12 of 12, the SRAMs compared at their pins
 power         pass        5 of 5, activity from the workload run on the final netlist
 macros        pass        15 of 15
 ir            fail        3.50% on VDD (42 mV) and 3.43% on VSS (41.1 mV), limit 1.6%
+parasitics    pass        3 of 3
+corners       pass        15 of 15
+electrical    fail        25 of 28: one pin at 302.7 fF against 300 fF in each mode
+slack         fail        55 of 63: setup -0.042 ns (func, mbist), hold -1.285 ns (shift)
+                          and -0.757 ns (mbist), all at the slow corner
 ============  ==========  ============================================================
 
 The static drop is worst at the north-west end of the short leg, beside pair
@@ -140,6 +145,19 @@ so the short leg draws its current through TopMetal1 straps of 6 um at a
 is a heavier grid over the short leg (wider or paired TopMetal1 straps there,
 wider Metal5), to be judged by the IR check between layouts.
 
+The slack misses fall into three classes. Setup in func misses by 0.042 ns
+on 8 endpoints, where the flow's own nominal extraction read +0.021 ns:
+sign-off takes maximum RC as 1.12 times the nominal rules, so the ECO stage
+needs a setup margin of about 0.1 ns. Hold in shift misses on 596 endpoints
+by up to 1.285 ns, on paths from hclk registers into clk registers (the worst
+is ``snap_req_h`` into its clk synchronizer): in shift one tester clock drives
+both trees, whose latencies differ by about 1.7 ns, and the flow repairs hold
+in func alone. Hold in mbist misses on 501 endpoints by up to 0.757 ns, from
+the collars' data registers into the SRAMs' BIST data pins, which func mode
+holds idle. Both hold classes need the repair stages to see the shift and
+mbist constraints as well, and the shift class needs the crossing paths'
+treatment in shift settled first.
+
 The DRC group run was stopped after 66 minutes in the density deck, still at
 its Metal1 and Metal2 window rules, to keep memory for the other group. DRC
 needs a session of its own of about five hours at this die size.
@@ -147,9 +165,8 @@ needs a session of its own of about five hours at this die size.
 6 Not yet read
 ==============
 
-When this record was written, the group run had not yet given slack,
-electrical, clocks, corners, parasitics, the constraint checks, routing,
-gate-level simulation (memory BIST in the final netlist) and rtl, and DRC had
-not run to its end. Coverage passes in CI (98.9% of lines,
+When this record was written, the group run had not yet given clocks, the
+constraint checks, routing, gate-level simulation (memory BIST in the final
+netlist) and rtl, and DRC had not run to its end. Coverage passes in CI (98.9% of lines,
 98.0% of branches) and mutants stand at 24 of 30 from the bench runs. No
 figure of these checks is claimed until it is read.

@@ -15,7 +15,8 @@ covariance and channel banks.
 
 **The design is not signed off.** A whole sign-off run on the filled GDS of run 10 was stopped after 2 hours in its
 DRC density deck; the checks then ran in two groups on run 11 (`runs/signoff_run.rst`). LVS, power, crossings as listed,
-structure and equivalence have passed there. Static IR drop fails at 3.5% on the short leg. Timing with the sign-off extraction and gate-level simulation had
+structure and equivalence have passed there. Static IR drop fails at 3.5% on the short leg, and the sign-off timing misses setup in func by 0.042 ns and hold
+in shift and mbist, modes the flow does not yet repair. Gate-level simulation had
 not given a result when this was written, and DRC has not run to its end (its density rules need about five hours). The misses found
 so far are in `signoff/pending` with their figures.
 
@@ -43,7 +44,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Power grid, placement | clean | pass | sign-off runs of runs 10 and 11 |
 | Structure and equivalence (sign-off) | pass | pass, 7 of 7 and 6 of 6 | run 11 |
 | Clock-domain crossings (sign-off) | every crossing listed and safe | open: one synchronizer fed by a state decode | signoff/pending |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | not read yet | run 11 |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | setup -0.042 ns (func); hold -1.285 ns (shift), -0.757 ns (mbist) | run 11, signoff/pending |
 | Static IR drop at peak workload | 1.6% | 3.50% VDD, 3.43% VSS (fail) | run 11, signoff/pending |
 | LVS | clean | pass, 12 of 12 | run 11 |
 | DRC and fill density | clean | not run to its end | run 11 |
