@@ -80,11 +80,10 @@ below.
 |     | solve and the filter read power-up   |          | ``rst_n`` and after BIST,        | with the model, so a chip     |
 |     | weights and history, and gate-level  |          | samples and window accesses are  | before the first set fails.   |
 |     | simulation starts from random and    |          | refused meanwhile, and           | The four-state reset check    |
-|     | all-ones contents.                   |          | ``chpN_valid`` stays low until a | (make reset-check). Not yet   |
-|     |                                      |          | set is active.                   | settled: the sign-off gate-   |
-|     |                                      |          |                                  | level run, which starts from  |
-|     |                                      |          |                                  | a random state, has not       |
-|     |                                      |          |                                  | ended.                        |
+|     | all-ones contents.                   |          | ``chpN_valid`` stays low until a | (make reset-check). The sign- |
+|     |                                      |          | set is active.                   | off gate-level runs of run    |
+|     |                                      |          |                                  | 11, from a random start       |
+|     |                                      |          |                                  | state: 24 of 24 pass.         |
 +-----+--------------------------------------+----------+----------------------------------+-------------------------------+
 | R9  | A two-stage release synchronizer on  | serious  | ``hresetn`` is released          | test=reset_ahb,               |
 |     | ``hresetn`` holds the registers in   |          | synchronously by the AHB system  | test=reset_clk and            |

@@ -135,6 +135,8 @@ corners       pass        15 of 15
 electrical    fail        25 of 28: one pin at 302.7 fF against 300 fF in each mode
 slack         fail        55 of 63: setup -0.042 ns (func, mbist), hold -1.285 ns (shift)
                           and -0.757 ns (mbist), all at the slow corner
+gatesim       pass        24 of 24: every bench run on the routed netlist, from a random
+                          start state, memory BIST of the 21 SRAMs included
 ============  ==========  ============================================================
 
 The static drop is worst at the north-west end of the short leg, beside pair
@@ -166,7 +168,6 @@ needs a session of its own of about five hours at this die size.
 ==============
 
 When this record was written, the group run had not yet given clocks, the
-constraint checks, routing, gate-level simulation (memory BIST in the final
-netlist) and rtl, and DRC had not run to its end. Coverage passes in CI (98.9% of lines,
+constraint checks, routing and rtl, and DRC had not run to its end. Coverage passes in CI (98.9% of lines,
 98.0% of branches) and mutants stand at 24 of 30 from the bench runs. No
 figure of these checks is claimed until it is read.

@@ -16,8 +16,8 @@ covariance and channel banks.
 **The design is not signed off.** A whole sign-off run on the filled GDS of run 10 was stopped after 2 hours in its
 DRC density deck; the checks then ran in two groups on run 11 (`runs/signoff_run.rst`). LVS, power, crossings as listed,
 structure and equivalence have passed there. Static IR drop fails at 3.5% on the short leg, and the sign-off timing misses setup in func by 0.042 ns and hold
-in shift and mbist, modes the flow does not yet repair. Gate-level simulation had
-not given a result when this was written, and DRC has not run to its end (its density rules need about five hours). The misses found
+in shift and mbist, modes the flow does not yet repair. Gate-level simulation of the routed netlist passes every
+bench run. DRC has not run to its end (its density rules need about five hours). The misses found
 so far are in `signoff/pending` with their figures.
 
 ## Targets
@@ -48,7 +48,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Static IR drop at peak workload | 1.6% | 3.50% VDD, 3.43% VSS (fail) | run 11, signoff/pending |
 | LVS | clean | pass, 12 of 12 | run 11 |
 | DRC and fill density | clean | not run to its end | run 11 |
-| Memory BIST in the final netlist | 21 memories pass | not read yet | run 11 |
+| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the routed netlist | run 11, sign-off gatesim 24 of 24 |
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
 of each. The RTL was frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2 with
 the SRAMs); the outline was fixed from it at 4,170 x 2,780 um, and the spec gives the five taps per rail.
