@@ -7,8 +7,10 @@ FLOW_THREADS := 8
 # Synthesis script: output folder, then the RTL in reading order
 SYNTHESIZE   := gatesyn tools/synth.tcl
 
-# One layout stage: a plain Tcl script that reads and writes under FLOW_BUILD
+# One layout stage: a plain Tcl script that reads and writes under FLOW_BUILD.
+# The repair stages source the hook for the layout tool's own settings.
 LAYOUT       := laypnr -exit
+export FLOW_HOOK := tools/layout_hook.tcl
 
 # Pictures need the open tool, which reads DEF but not the layout tool's database
 PICTURE      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit

@@ -1,0 +1,7 @@
+# ============================================================================
+# layout_hook.tcl : layout tool settings beyond OpenROAD's
+# ============================================================================
+
+# Repair goes on past the point where its own area rule would stop it, since
+# the rows have room to spare.
+set_opt_config -area_per_period 20
