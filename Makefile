@@ -83,7 +83,7 @@ place:     $(BUILD)/6_place.odb
 # ---------------------------------------------------------------- stages after placement
 .PHONY: cts spares groute decap route eco final gds views congestion
 
-LATE := flow/settings.tcl flow/corners.tcl
+LATE := flow/settings.tcl flow/corners.tcl flow/modes.tcl $(FLOW_HOOK)
 
 $(BUILD)/cts.stamp: $(BUILD)/6_place.odb FORCE
 	$(call stamp,$(BUILD)/6_place.def flow/cts.tcl $(LATE) $(SDC))

@@ -9,6 +9,11 @@ source flow/corners.tcl
 read_sdc constraints/func.sdc
 set_thread_count 8
 
+# Settings of the layout tool that OpenROAD lacks
+if {[info exists ::env(FLOW_HOOK)]} {
+  source $::env(FLOW_HOOK)
+}
+
 # scan_en is freed so that shift paths are timed and its tree is buffered. It
 # holds a constant in every sign-off mode, so paths from the port itself are
 # not timed against the crossing bounds of func.sdc.
@@ -64,12 +69,10 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # ---------------------------------------------------------------- constraints again
-# Port budgets count from the mean clock arrival once the tree is built.
+# Port budgets count from the mean clock arrival once the tree is built, and
+# repair from here on sees the shift and mbist modes too.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
@@ -93,6 +96,7 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 3
 report_tns -min -digits 3
+report_scenes cts
 report_clock_skew -digits 3
 report_clock_latency -scenes slow -digits 3
 report_design_area

@@ -7,11 +7,13 @@ set build $::env(FLOW_BUILD)
 read_db $build/11_route.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 set_thread_count 8
+
+# Settings of the layout tool that OpenROAD lacks
+if {[info exists ::env(FLOW_HOOK)]} {
+  source $::env(FLOW_HOOK)
+}
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2        0.50
@@ -19,12 +21,22 @@ set_global_routing_layer_adjustment Metal3        0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # ---------------------------------------------------------------- extracted slack
-# Timing reads the extracted wires only from SPEF
+# Timing reads the extracted wires only from SPEF. Sign-off's extraction
+# corners lie about 11% from nominal, so the slow scenes read the capacitance
+# scaled up by rc_spread_max and the fast scenes scaled down by rc_spread_min.
 proc extracted_slack {label} {
-  global build platform
+  global build platform rc_spread_max rc_spread_min
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $build/12_eco_$label.spef
-  read_spef $build/12_eco_$label.spef
+  set nominal $build/12_eco_$label.spef
+  write_spef $nominal
+  foreach {side spread scenes} [list max $rc_spread_max {slow shift_slow mbist_slow} \
+                                     min $rc_spread_min {fast shift_fast mbist_fast}] {
+    set scaled $build/12_eco_${label}_$side.spef
+    exec sed -e "1,40s/^\\*C_UNIT 1 PF/*C_UNIT $spread PF/" $nominal > $scaled
+    foreach scene $scenes {
+      read_spef -corner $scene $scaled
+    }
+  }
   foreach corner {slow fast} {
     puts "$label eco, corner $corner"
     report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
@@ -33,26 +45,23 @@ proc extracted_slack {label} {
   report_tns -min -digits 3
 }
 
-extracted_slack before
-set setup_slack [worst_slack -max]
-set hold_slack  [worst_slack -min]
-puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
-
-set block [ord::get_db_block]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-  puts "eco: no violation, the routed database is kept as it is"
-} else {
-  # ---------------------------------------------------------------- room
-  # Fillers and decap give way to new and resized cells and come back after.
-  # Every other cell is locked, so only the repaired nets are routed again.
+# ---------------------------------------------------------------- one round
+# Fillers and decap give way to new and resized cells and come back after.
+# Every other cell is locked, so only the repaired nets are routed again. The
+# repair aims past zero because rerouted nets come out a little slower than
+# their global routes.
+proc eco_round {round} {
+  global build eco_cap_margin eco_setup_margin eco_hold_margin
+  set block [ord::get_db_block]
   set removed 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
       odb::dbInst_destroy $inst
       incr removed
     }
   }
-  puts "eco: removed $removed fill and decap cells"
+  puts "eco: round $round removed $removed fill and decap cells"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -62,11 +71,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     }
   }
 
-  # ---------------------------------------------------------------- repair
   global_route -start_incremental
-  repair_design -max_utilization 95
-  repair_timing -setup -setup_margin $setup_margin -max_utilization 95
-  repair_timing -hold -hold_margin 0.05 -max_utilization 95
+  repair_design -cap_margin $eco_cap_margin -max_utilization 95
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 95
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 95
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -77,17 +85,31 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   global_connect
   check_placement -verbose
 
-  # ---------------------------------------------------------------- route changes
   detailed_route -output_drc $build/12_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
   check_antennas -report_file $build/12_eco_antenna.rpt
   detailed_route -check_only -output_drc $build/12_eco_drc.rpt
 }
 
+# ---------------------------------------------------------------- rounds
+extracted_slack before
+report_scenes before
+puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+  eco_round $round
+  extracted_slack round$round
+  report_scenes round$round
+}
+puts "eco: [expr {$round - 1}] rounds of repair"
+
 write_db  $build/12_eco.odb
 write_def $build/12_eco.def
 
 # ---------------------------------------------------------------- reports
-extracted_slack after
+report_scenes after
 puts [format "eco: final worst setup %.3f ns, worst hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build/12_eco_paths.txt

@@ -7,11 +7,13 @@ set build $::env(FLOW_BUILD)
 read_db $build/8_spares.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 set_thread_count 8
+
+# Settings of the layout tool that OpenROAD lacks
+if {[info exists ::env(FLOW_HOOK)]} {
+  source $::env(FLOW_HOOK)
+}
 
 # ---------------------------------------------------------------- layers
 # Capacity is held back most on Metal2 and Metal3, where pin access and the
@@ -31,7 +33,7 @@ global_route -allow_congestion -congestion_report_file $build/9_groute_congestio
 # ---------------------------------------------------------------- repair on routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_utilization 90
+repair_design -cap_margin $eco_cap_margin -max_utilization 90
 repair_timing -setup -setup_margin $setup_margin -max_utilization 90
 repair_timing -hold -hold_margin $hold_margin -max_utilization 90
 detailed_placement
@@ -51,6 +53,7 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 3
 report_tns -min -digits 3
+report_scenes groute
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build/9_groute_paths.txt

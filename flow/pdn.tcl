@@ -47,11 +47,65 @@ add_pdn_connect -grid sram_turned -layers {Metal5 TopMetal1}
 
 pdngen
 
+# ---------------------------------------------------------------- wide TopMetal1
+# The feed points lie along y = H/4, so the far end of the short leg draws its
+# current about 2 mm up the TopMetal1 straps. Each strap widens away from its
+# pair, VDD to the west and VSS to the east, over the part that pdngen drew
+# without vias; the via stacks and TopVia1 arrays stay under the original
+# width. Widened shapes keep off the core edges and the notch.
+set block     [ord::get_db_block]
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set drawn     [expr {round($tm1_width * $dbu)}]
+set added     [expr {round($tm1_added_width * $dbu)}]
+set west_edge [expr {round($core_x0 * $dbu)}]
+set east_edge [expr {round($core_x1 * $dbu)}]
+set notch_x0  [expr {round(($notch_x - $notch_keepout) * $dbu)}]
+set notch_y0  [expr {round($notch_y * $dbu)}]
+proc widened {box net} {
+  upvar added added west_edge west_edge east_edge east_edge notch_x0 notch_x0 notch_y0 notch_y0
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {$net eq "VDD"} {
+    set x0 [expr {max($x0 - $added, $west_edge)}]
+  } else {
+    set x1 [expr {min($x1 + $added, $east_edge)}]
+    if {[$box yMax] > $notch_y0 && [$box xMax] <= $notch_x0} {
+      set x1 [expr {min($x1, $notch_x0)}]
+    }
+  }
+  return [list $x0 [$box yMin] $x1 [$box yMax]]
+}
+set widened_count 0
+foreach net {VDD VSS} {
+  set dbnet [$block findNet $net]
+  foreach swire [$dbnet getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box getDX] != $drawn} continue
+      lassign [widened $box $net] x0 y0 x1 y1
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $topmetal1 $x0 $y0 $x1 $y1 $shape
+      incr widened_count
+    }
+  }
+  # The block's supply pins follow the straps
+  foreach bterm [$dbnet getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $topmetal1 || [$box getDX] != $drawn} continue
+        lassign [widened $box $net] x0 y0 x1 y1
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $topmetal1 $x0 $y0 $x1 $y1
+      }
+    }
+  }
+}
+puts "widened $widened_count TopMetal1 straps by $tm1_added_width um"
+
 # ---------------------------------------------------------------- inner corner
 # Core Metal5 straps narrow inside the window round the inner corner, where
 # signals between the legs need Metal5. Their via pads keep the full width.
-set block  [ord::get_db_block]
-set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set full   [expr {round($m5_width * $dbu)}]
 set thin   [expr {round($corner_m5_width * $dbu)}]

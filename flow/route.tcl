@@ -7,10 +7,7 @@ set build $::env(FLOW_BUILD)
 read_db $build/10_decap.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 set_thread_count 8
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -38,6 +35,7 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 3
 report_tns -min -digits 3
+report_scenes route
 report_clock_skew -digits 3
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
