@@ -69,6 +69,10 @@ module ceq_tb;
   // Latency from the odd word to its chip, clk cycles at 14 lanes
   localparam int LATENCY_MAX [2] = '{16, 21};
 
+  // clk period and hclk cycles of the hresetn sweep at a slow clk
+  localparam real SLOW_CLK_NS = 40.0;
+  localparam int  SLOW_SWEEP  = 32;
+
   localparam int MEMORIES    = 21;
   localparam int SET_WORDS   = 129;
   localparam int MAX_SETS    = 8;
@@ -1104,6 +1108,52 @@ module ceq_tb;
     reg_write(CTRL, ENABLE);
     u_source.resume();
     end_checks();
+    hresetn_slow_clock();
+  endtask
+
+  // clk runs at 40 ns, the shift-mode rate, so that the 16-cycle guard can
+  // end while clk still serves the withdrawn read. The access after hresetn
+  // reads another word and must return that word.
+  task automatic hresetn_slow_clock();
+    logic [31:0] value;
+    logic [11:0] withdrawn;
+    logic [11:0] probe;
+    logic [31:0] probe_value;
+    real nominal;
+    int bound;
+    int extra;
+
+    status_read(value);
+    withdrawn   = window_address(value[ACTIVE_SET], 1, 30, 0);
+    probe       = window_address(value[ACTIVE_SET], 0, 3, 1);
+    probe_value = set_word(0, 0, 3, 1);
+    if (probe_value === set_word(0, 1, 30, 0)) begin
+      fail("bench: the two words of the slow-clock sweep are equal");
+    end
+
+    // Window wait with no frame running (S = 3) at the slow clk
+    nominal = clk_period;
+    @(negedge clk);
+    clk_period = SLOW_CLK_NS;
+    repeat (4) @(negedge clk);
+    bound = 1 + int'($ceil((3 + 7) * SLOW_CLK_NS / hclk_period)) + 4;
+    extra = bound - WINDOW_WAIT_MAX;
+
+    for (int k = 0; k < SLOW_SWEEP; k++) begin
+      fork
+        u_ahb.transfer(1'b0, withdrawn, 32'h0, EITHER, 3'd2, 1'b0, '0, '0, "", extra);
+        begin
+          repeat (k) @(negedge hclk);
+          pulse_hresetn(HRESETN_MIN);
+          u_ahb.transfer(1'b0, probe, 32'h0, OKAY, 3'd2, 1'b1, probe_value, 32'hFFFF_FFFF,
+                         "the first cycle after hresetn, clk at 40 ns", HRESETN_GUARD + extra);
+          ahb_check();
+        end
+      join
+    end
+
+    @(negedge clk);
+    clk_period = nominal;
   endtask
 
   // --------------------------------------------------------------------------
