@@ -5,3 +5,6 @@
 # Repair goes on past the point where its own area rule would stop it, since
 # the rows have room to spare.
 set_opt_config -area_per_period 20
+
+# Ends that miss are repaired one by one, not only the worst
+set_opt_config -close_reachable 1
