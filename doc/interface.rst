@@ -316,7 +316,8 @@ commit until the next register write sends the reset values. Writing 0 to
 
 The fields of ``STATUS`` are listed below. Level fields are two-stage
 synchronized copies of the clk levels and lag them by at most 3 hclk cycles,
-so two of them can be seen changing one hclk cycle apart. Sticky fields are set
+so two of them can be seen changing one hclk cycle apart. ``SOLVE_BUSY`` is
+registered on clk before it crosses and lags by at most 4 hclk cycles. Sticky fields are set
 by an event at most 18 hclk cycles after it happens in clk, and cleared by
 writing 1. When an event and a clearing write meet in the same hclk cycle, the
 bit stays set.

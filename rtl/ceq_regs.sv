@@ -134,10 +134,22 @@ module ceq_regs #(
     .q     (active_set_h)
   );
 
+  // The solver's busy flag is a decode of its state, so it is registered on
+  // clk before the synchronizer to keep logic out of the crossing.
+  logic solve_busy_c;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_busy_c <= 1'b0;
+    end else begin
+      solve_busy_c <= st_solve_busy;
+    end
+  end
+
   ceq_sync u_sync_solve_busy (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (st_solve_busy),
+    .d     (solve_busy_c),
     .q     (solve_busy_h)
   );
 

@@ -73,7 +73,8 @@ reason    = "next-state logic rebuilt by layout repair; equal from reset by the 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_in.aligned", "u_mbist.busy", "u_mbist.core_ready", "u_mbist.done", "u_regs.cmd_ack_c", "u_regs.cmd_req_h",
-          "u_regs.snap_ack_c", "u_regs.snap_req_h", "u_sched.active_set", "u_sched.set_valid", "u_tapdr.start_req"]
+          "u_regs.snap_ack_c", "u_regs.snap_req_h", "u_sched.active_set", "u_sched.set_valid", "u_tapdr.start_req",
+          "u_regs.solve_busy_c"]
 reason = "single-bit levels and four-phase request and acknowledge flags, each into a two-stage ceq_sync"
 
 [[crossing]]
