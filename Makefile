@@ -46,7 +46,7 @@ $(BUILD)/scan.stamp: $(BUILD)/4_pdn.odb FORCE
 	$(call stamp,$(BUILD)/4_pdn.def flow/scan.tcl $(SETTINGS))
 
 $(BUILD)/place.stamp: $(BUILD)/5_scan.odb FORCE
-	$(call stamp,$(BUILD)/5_scan.def flow/place.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$(BUILD)/5_scan.def flow/place.tcl $(SETTINGS) $(SDC) $(FLOW_HOOK))
 
 # ---------------------------------------------------------------- synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.stamp

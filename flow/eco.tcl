@@ -91,12 +91,14 @@ proc eco_round {round} {
 }
 
 # ---------------------------------------------------------------- rounds
+# Rounds go on while setup misses, hold comes within half its margin or a
+# capacitance limit is broken, up to eco_rounds.
 extracted_slack before
 report_scenes before
 puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && [sta::max_capacitance_violation_count] == 0} {
+  if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= $eco_hold_margin / 2.0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
   eco_round $round

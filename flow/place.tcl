@@ -9,6 +9,11 @@ source flow/libraries.tcl
 read_sdc constraints/func.sdc
 set_thread_count 8
 
+# Settings of the layout tool that OpenROAD lacks
+if {[info exists ::env(FLOW_HOOK)]} {
+  source $::env(FLOW_HOOK)
+}
+
 # scan_en is left free in the layout so that shift paths are timed and get
 # their buffer tree; the sign-off modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]

@@ -121,7 +121,7 @@ set tm1_spacing      6.0
 set tm1_pitch        [expr {round($die_width / 45.0 * 100) / 100.0}]
 # Each TopMetal1 strap widens by this much away from its pair, beyond the width
 # that carries its vias (flow/pdn.tcl)
-set tm1_added_width  12.0
+set tm1_added_width  22.0
 
 # Feed points: five per rail on TopMetal1 along y = H/4, VDD just west and VSS
 # just east of each tenth of the width
@@ -175,7 +175,7 @@ set scan_hclk_chain  7
 set place_density    0.62
 set utilization_max 0.80
 set hold_margin      0.1
-set setup_margin     0.15
+set setup_margin     0.30
 set eco_setup_margin 0.08
 set eco_hold_margin  0.05
 set eco_cap_margin   5
