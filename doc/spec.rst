@@ -1283,8 +1283,8 @@ The runs are selected by the plusarg ``test`` and are listed below.
 | ``reset_clk``    | ``rst_n`` alone at its minimum length mid-traffic, an access in the first cycle after it, and      |
 |                  | ``rst_n`` in each cycle of a window read between the clocks                                        |
 +------------------+----------------------------------------------------------------------------------------------------+
-| ``reset_ahb``    | ``hresetn`` alone mid-traffic, a write in the first cycle after it, and ``hresetn`` in each hclk   |
-|                  | cycle of a window read                                                                             |
+| ``reset_ahb``    | ``hresetn`` alone mid-traffic, a write in the first cycle after it, ``hresetn`` in each hclk cycle |
+|                  | of a window read, and the same with clk at 40 ns and a read of another word after each ``hresetn`` |
 +------------------+----------------------------------------------------------------------------------------------------+
 | ``reset_tck``    | ``trst_n`` alone, a capture in the first tck cycle after it, and ``trst_n`` in each tck cycle      |
 |                  | around the Update-DR that starts BIST                                                              |
