@@ -13,9 +13,11 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- group size
-# The groups together take 2% of the standard cell area. Each group fills its
-# share from this list in turn, ties included.
-set spare_share   0.02
+# The groups together take 2.1% of the standard cell area at this stage, so
+# that they keep 2% of it after repair on the routes and the ECO, which added
+# 1.4% of cell area in run 17. Each group fills its share from this list in
+# turn, ties included.
+set spare_share   0.021
 set spare_list    {sg13g2_dfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_mux2_2
                    sg13g2_a21oi_2 sg13g2_buf_4 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_and2_2}
 set tie_master    [$db findMaster sg13g2_tielo]
