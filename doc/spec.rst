@@ -1109,11 +1109,15 @@ Layer      Direction   Width (um)  Pitch (um)    Remark
 =========  ==========  ==========  ============  =====================================================
 Metal1     horizontal  0.44        row           rails along the rows
 Metal5     horizontal  2.0         52.92         offset 13.23, 0.8 um wide within 300 um of (W/2, H/2)
-TopMetal1  vertical    6.0         W/45 = 92.67  VDD and VSS 12 um apart, anchored at the taps
+TopMetal1  vertical    28.0        W/45 = 92.67  VDD and VSS 6 um apart, anchored at the taps
 =========  ==========  ==========  ============  =====================================================
 
 Metal1 rails are joined to TopMetal1 by via stacks, and Metal5 straps to
-TopMetal1 by vias. The SRAMs' supply bars are on Metal4. On an upright macro
+TopMetal1 by vias. The vias of each TopMetal1 strap lie under the 6 um next to
+its pair, and the other 22 um widen it away from the pair, VDD to the west and
+VSS to the east. The via stacks thus block no more routing than 6 um straps
+would, and the straps cover about 60% of the L, within TopMetal1's density
+range of 25 to 70%. The SRAMs' supply bars are on Metal4. On an upright macro
 they run vertically, and a macro grid of 2.0 um Metal5 straps at 20 um pitch
 crosses them. On a turned macro they run horizontally, so 2.81 um Metal5 straps
 lie on every other VDD and VSS bar pair, at 22.48 um pitch, and TopMetal1
@@ -1157,7 +1161,15 @@ Drops in a hierarchy add. The block's 19.2 mV is measured from its five taps,
 held at 1.2 V, to the cell rails. The drop of the chip's TopMetal2 and package
 up to the taps is the chip's share and is budgeted outside the block.
 
-Not yet settled: the peak current and the measured drop on each rail.
+The drop measured by the sign-off IR check on run 17 is listed below. The total
+power at the peak workload is 0.352 W.
+
+====  ==========  ==============  ========
+Rail  Worst drop  Share of 1.2 V  Limit
+====  ==========  ==============  ========
+VDD   16.4 mV     1.37%           1.6%
+VSS   12.6 mV     1.05%           1.6%
+====  ==========  ==============  ========
 
 11 Utilization, spare cells and decap
 =====================================

@@ -32,6 +32,11 @@ Run  Stage reached                 Die (um)    Cells     WNS (ns)  TNS (ns)  Hol
 10   GDS, whole sign-off run       4170x2780   167,171   +0.021    0.000     +0.101     92        5.371        signoff_run
 11   GDS (scan tie net renamed)    4170x2780   167,171   +0.021    0.000     +0.101     92        5.371        signoff_run
 12   detailed route, 2 violations  4170x2780   167,505   n/a       n/a       n/a        n/a       n/a          signoff_run
+13   GDS, three modes repaired     4170x2780   167,171   -0.019    n/a       +0.096     74        5.388        closing
+14   GDS, ECO on scaled extract.   4170x2780   167,171   +0.024    0.000     +0.093     92        5.419        closing
+15   GDS, SOLVE_BUSY registered    4170x2780   167,505   -0.056    n/a       +0.093     109       5.488        closing
+16   GDS, margin before routing    4170x2780   167,505   +0.047    0.000     +0.005     19        5.461        closing
+17   GDS, fill by layer, sign-off  4170x2780   167,505   +0.050    0.000     +0.097     27        5.475        closing
 ===  ============================  ==========  ========  ========  ========  =========  ========  ===========  ===============
 
 Run 1's slack is the synthesis estimate with ideal wires, before any repair.
@@ -41,8 +46,10 @@ without fill and decap. From run 7 on, cells are the synthesized count. Run
 7's slacks are the global-route estimate; runs 8 to 11 give the extracted
 slack after the ECO stage, at the worst corner for hold. Overflow is the
 global route's before repair, in tracks; every run from 8 on has 0 router
-violations. Runs 10 and 11 are at commits 6fc3b1b and 8b0d122, and run 11 is
-what the committed flow builds.
+violations. Runs 10 and 11 are at commits 6fc3b1b and 8b0d122. From run 13 on,
+the slacks are the ECO's over all three modes, and from run 14 on they are on
+the extracted capacitance scaled to sign-off's corners (record closing). Run 17
+is at commit b291f0e and is what the committed flow builds.
 
 The early sign-off on run 6's placed DEF (commit a26146e, ``make ci`` from an
 empty home) passed sdc 31/31, constrained 26/26 and exceptions 3/3 in every

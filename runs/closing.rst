@@ -1,0 +1,211 @@
+..
+   ============================================================================
+   closing.rst : runs 13 to 17, closing the misses of run 11
+   ============================================================================
+
+##############################################
+Runs 13 to 17: Timing Modes, Grid and Fill
+##############################################
+
+1 Starting point
+================
+
+Run 11 missed sign-off in four classes (record signoff_run): setup in func by
+0.042 ns, hold in shift by 1.285 ns and in mbist by 0.757 ns, one pin at
+302.7 fF against 300 fF, and static drop of 3.50% on VDD against 1.6%. The
+crossing check had found the SOLVE_BUSY synchronizer fed by a state decode.
+DRC had not run to its end. Runs 13 to 17 took the flow through these in turn.
+Each run is a whole flow from synthesis, in about 12 minutes on 8 threads.
+
+2 Hold in shift and mbist
+=========================
+
+The flow had repaired func alone, with the BIST ports held idle and clk and
+hclk asynchronous. From the clock tree on, the stages now time all three modes
+as six scenes (``flow/modes.tcl``), so that repair sees hold into the SRAMs'
+BIST pins (mbist) and the hclk to clk paths of shift, where one tester clock
+drives both trees. In shift the clk tree's insertion is about 2.25 ns at the
+slow corner against 0.56 ns for hclk, so a path such as ``snap_req_h`` into its
+clk synchronizer needs over a nanosecond of delay. Repair after the tree put
+in 1,883 hold buffers on run 14 and left every scene met.
+
+========  =============================  =============================
+Run       Worst hold, shift (ns)         Worst hold, mbist (ns)
+========  =============================  =============================
+11        -1.148 (flow), -1.285 (s/o)    -0.722 (flow), -0.757 (s/o)
+13        +0.096 after the ECO           +0.096 after the ECO
+17        +0.097 after the ECO           +0.097 after the ECO
+========  =============================  =============================
+
+The flow figures of run 11 are from a reading of its routed database with the
+three modes loaded, and s/o is the sign-off figure. Later figures are the
+ECO's at the worst corner, on nominal extraction for run 13 and on the scaled
+extraction of section 3 for run 17.
+
+3 Setup against the sign-off extraction
+=======================================
+
+Sign-off extracts its corners about 11% from nominal, while the flow had timed
+the routed design on nominal extraction. The ECO stage now reads the extracted
+capacitance scaled by 1.12 at the slow scenes and by 0.88 at the fast ones. On
+run 13's routed database this read setup at -0.094 ns where nominal read
+-0.019 ns, close to the 0.063 ns gap between run 11's flow and sign-off figures.
+
+The worst paths are logic of 35 levels in the scheduler (``pop_pending`` to
+``res_booked``), lane products and the SRAM read ports. With the ECO alone the
+routed misses came down only partly, because locked placement leaves repair to
+sizing and buffering. Setup is now met with margin before routing: the layout
+tool's hook lets repair spend area while the rows have room, placement repair
+uses it too, and repair before routing aims 0.30 ns past zero.
+
+===  ===============  ============  ==========  ===================  ==================  ======
+Run  Change           Placed (ns)   Tree (ns)   Routed, scaled (ns)  After ECO (ns)      Rounds
+===  ===============  ============  ==========  ===================  ==================  ======
+13   six scenes       +0.050        -0.039      n/a                  -0.019 (nominal)    1
+14   hook, 0.15 ns    -0.029        +0.026      -0.130               +0.024              1
+15   SOLVE_BUSY reg.  -0.298        +0.067      -0.290               -0.056              3
+16   0.30 ns          +0.125        +0.006      +0.047               +0.047              0
+17   fill, spares     +0.125        +0.006      +0.050               +0.050              1
+===  ===============  ============  ==========  ===================  ==================  ======
+
+Run 14's figure after the ECO is from a second run of its ECO stage with the
+0.08 ns target, which replaced the first one's 0.02 ns (-0.014 ns). Run 15 is
+the first with the registered SOLVE_BUSY flag, and its placement shows how far
+one placement can swing without the hook. Run 17 takes one ECO round for hold,
+which was within half of the 0.05 ns hold margin at the fast corner.
+
+4 Static IR drop
+================
+
+The taps lie along y = H/4, so the far end of the short leg is about 2,000 um
+from them. The drop there is set by the sheet resistance of the grid in both
+directions, TopMetal1 upward and Metal5 and the Metal1 rails sideways, and by
+the crowding round each tap. TopMetal1 carries no signals, so its straps were
+widened away from their pair, over the part that pdngen draws without vias.
+The via stacks stay 6 um wide, so routing under the straps is unchanged.
+
+===  ===============  ================================  ================
+Run  TopMetal1 strap  VDD drop                          VSS drop
+===  ===============  ================================  ================
+11   6 um             3.50% (42 mV at 911.6, 2687.1)    3.43% (41.1 mV)
+13   18 um            2.00% (24 mV at 246.1, 2037.1)    1.06% (12.7 mV)
+16   28 um            1.36% (16.4 mV)                   1.05% (12.6 mV)
+17   28 um            1.37% (16.4 mV)                   1.05% (12.6 mV)
+===  ===============  ================================  ================
+
+Figures are sign-off's ``ir`` check on each run, alone or in run 17's group. At 18 um the
+worst point moved to the channel of the turned pair 6 on the west edge, whose
+rail pieces reach the grid only where a strap pair crosses. Metal5 straps of
+3 um in place of 2 um stopped pdngen's channel repair at the east stack (PDN-0179)
+and were left at 2 um. The straps of 28 um cover about 60% of the L, within
+TopMetal1's global density range of 25 to 70%, so TopMetal1 takes no fill.
+
+5 Metal fill
+============
+
+The density deck ran to its end on run 11 (DRC, density part, 46 minutes) and
+found these faults.
+
+=========  ======  ===============================================================
+Rule       Count   Finding
+=========  ======  ===============================================================
+M2.j       1       Metal2 at 34.37% over the L, minimum 35%
+M2Fil.h    36      800 um windows of the logic at 12.7 to 22.5%, minimum 25%
+M3Fil.h    33      as above, 17.6% and up
+M4Fil.h    30      as above, 15.3% and up
+M5Fil.h    4       as above, 22.9% and up, on the west of the long leg
+AFil.g2    9       windows that overlap the notch; inside the L they hold 34 to 41%
+=========  ======  ===============================================================
+
+Fill had used 5 x 2 um shapes at 1 um from metal, which fit few of the gaps
+between routed wires. It now uses shapes down to the 1 um minimum, at 0.42 to
+0.45 um from metal (rule 0.42), with the space between fill shapes set by layer
+to keep each layer under its 60% global maximum. A script of our own, not part
+of the project, read the windows of run 11's faults on run 17: every window
+holds 26.1% or more on Metal2 to Metal5, and the L holds 54.6%, 55.2%, 58.0% and
+52.9%. Finer fill on Metal4 had reached 60.6%. The notch windows of AFil.g2
+count the notch, which holds nothing of the block, as empty chip area; they
+are listed in signoff/pending.
+
+6 SOLVE_BUSY synchronizer
+=========================
+
+The flag is registered on clk before its hclk synchronizer, as in run 12, and
+``STATUS.SOLVE_BUSY`` lags by at most 4 hclk cycles. Run 12 had left two router
+violations at pair 6's pin edge and was backed out. Runs 15 to 17 route it with
+no violation. The synthesized netlist has 167,505 cells (2.947 mm2 of cells,
+4.471 mm2 with the SRAMs), 334 more than at the first freeze.
+
+7 Mutants
+=========
+
+The mutants check catches 26 of 30 mutants over all modules (86.7%, bar 85%)
+and 19 of 20 in control. The window served flag of ``ceq_sched`` is now caught
+by ``reset_ahb``: with clk at 40 ns, the 16-cycle guard after ``hresetn`` ends
+while clk still serves the withdrawn window read, and a scheduler that served
+it twice would answer the next read with the old word. The lost reset of the
+coefficient read register is set aside by the check, as a change to reads that
+no output uses. The four survivors are listed below.
+
+======================================  ==============================================================
+Mutant                                  Why no port sees it
+======================================  ==============================================================
+``ceq_solve_vec`` dot never reset       The dot product differs only while the synchronized reset is
+                                        low. ``CORE_READY`` is low through reset and the bank clear,
+                                        so the first solver edge zeroes it before any read.
+``ceq_solve`` drain count               The count stays 0 while ``CORE_READY`` is high, so a drain ends
+                                        when the estimator reads are back. A drain only delays the next
+                                        start, and a solve ends at least 50 frames before the next
+                                        ``slot_ready`` pulse.
+``ceq_est`` discard push                A push during a discard writes the queue word at the old tail.
+                                        The same edge clears head, tail and counts, so that word is
+                                        written again before any read.
+``ceq_solve`` x_len bit 0               It acts only on a final x of length 1. Each update scales x so
+                                        that its largest element has 13 to 14 bits, and no input was
+                                        found that cancels all 64 elements to one bit.
+======================================  ==============================================================
+
+8 Weaknesses not settled
+========================
+
+A reading of the RTL suggests that at sample spacings well above 20 clk
+cycles, slower than the nominal rate, ``slot_ready`` may fire before the next
+slot begins. The solver would then abandon a late solve at the next slot start,
+where the specification places it at the start of slot s+2. No run covers
+this yet.
+
+9 Sign-off of run 17
+====================
+
+The checks ran in groups on the filled GDS of run 17 (GDS MD5 prefix
+4c2e69fa3a3f). A first group with DRC beside it was stopped by the machine
+running out of memory after lock to grid had finished, and the remaining
+checks were run again in a group of their own, with DRC started alone beside
+them. The results read so far are listed below.
+
+============  ==========  ============================================================
+Check         Result      Figure or cause
+============  ==========  ============================================================
+lock          pass        2 of 2
+design        pass        14 of 14
+bench         pass        17 of 17, on the RTL with the registered SOLVE_BUSY flag
+coverage      pass        3 of 3
+size          pass        2 of 2
+structure     pass        7 of 7, with the lockup latch and ignored inputs listed
+equiv         pass        6 of 6
+crossings     pass        every listed crossing holds, SOLVE_BUSY included; the only
+                          failing item was the pending row, since removed
+grid          pass        7 of 7
+placement     pass        3 of 3
+antenna       pass        0 violations
+lvs           pass        12 of 12, with the 28 um TopMetal1 straps and the new fill
+power         pass        5 of 5
+macros        pass        15 of 15
+ir            pass        1.37% on VDD (16.4 mV), 1.05% on VSS (12.6 mV), at 0.352 W
+drc, density  open        nine AFil.g2 windows over the notch (section 5); every
+                          metal window and every global density passes
+============  ==========  ============================================================
+
+The global densities of run 17 as the deck reads them are Activ 39.82%,
+GatPoly 23.56%, Metal1 57.46%, Metal2 54.31%, Metal3 54.81%, Metal4 57.35%,
+Metal5 52.42%, TopMetal1 60.12% and TopMetal2 63.67%.

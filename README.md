@@ -7,18 +7,17 @@ pilot, and solves for new weights by conjugate gradients every slot. Equalized c
 the HS-DSCH despreader. The block holds 21 SRAMs and has AHB-Lite registers and a memory BIST user register on the
 chip's TAP. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout of ceq, run 11](doc/images/ceq_routed.png)
+![Routed layout of ceq, run 17](doc/images/ceq_routed.png)
 
-Routed layout of run 11 (commit 8b0d122, `make picture-routed`): the L outline of 4,170 x 2,780 um with the northeast
+Routed layout of run 17 (commit b291f0e, `make picture-routed`): the L outline of 4,170 x 2,780 um with the northeast
 notch blocked, the SRAM strips along the edges with their channels open at both ends, and the east stack of
 covariance and channel banks.
 
-**The design is not signed off.** A whole sign-off run on the filled GDS of run 10 was stopped after 2 hours in its
-DRC density deck; the checks then ran in two groups on run 11 (`runs/signoff_run.rst`). LVS, power, crossings as listed,
-structure and equivalence have passed there. Static IR drop fails at 3.5% on the short leg, and the sign-off timing misses setup in func by 0.042 ns and hold
-in shift and mbist, modes the flow does not yet repair. Gate-level simulation of the routed netlist passes every
-bench run. DRC has not run to its end (its density rules need about five hours). The misses found
-so far are in `signoff/pending` with their figures.
+**The design is not signed off.** The sign-off checks ran in groups on the filled GDS of run 17
+(`runs/closing.rst`, section 9). Lock, design, bench, coverage, size, structure, equivalence, crossings, grid,
+placement, antennas, LVS, power and macros pass there. The density rules of DRC pass but for nine Activ windows that
+overlap the notch, which holds nothing of the block. The front- and back-end rules of DRC have not run to their end.
+The timing, electrical, clock, constraint and gate-level checks of run 17 are still to be read. Every open item is in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -26,32 +25,35 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per carrier | 3.84 Mcps or more | 3.875 Mcps | bench `test=workload`, sign-off run of run 10 |
-| Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, sign-off run of run 10 |
-| Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off run of run 10 |
-| Bench coverage, lines and branches | 90% | 98.9% and 98.0% | sign-off coverage check, commit ef84836 |
-| Mutants caught | 85% | 76.7% (23 of 30) | signoff/pending |
-| Utilization over the L | 62%, fixed at RTL freeze | 61.8% | run 10, `make check-utilization` |
-| Cells | about 108,000 | 167,171 synthesized | run 10 |
-| Router violations | none | 0 | runs 10 and 11, `make check-route` |
-| Setup and hold after ECO, flow extraction | no negative slack | +0.021 ns setup, +0.101 ns hold | runs 10 and 11 |
-| Decap in free sites | 70% | 92.1% | run 10, `make check-decap` |
-| Spare cells | 2% of cell area, 150 um reach | 2.04%, 118.2 um | run 10, `make check-spares` |
-| Scan shift through all 8 chains | every chain | pass, 7 x 4,280 and 4,279 flops | run 10, `make scan-check` |
-| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 10, `make equiv` |
-| Four-state reset run | no unknown control output | pass | `make reset-check` |
-| Antennas | none | 0 | sign-off runs of runs 10 and 11 |
-| Power grid, placement | clean | pass | sign-off runs of runs 10 and 11 |
-| Structure and equivalence (sign-off) | pass | pass, 7 of 7 and 6 of 6 | run 11 |
-| Clock-domain crossings (sign-off) | every crossing listed and safe | open: one synchronizer fed by a state decode | signoff/pending |
+| Throughput per carrier | 3.84 Mcps or more | 3.875 Mcps | bench `test=workload`, sign-off bench check at commit b291f0e |
+| Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, sign-off bench check at commit b291f0e |
+| Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off bench check at commit b291f0e |
+| Bench coverage, lines and branches | 90% | 98.9% and 98.0% (commit ef84836); pass, 3 of 3, at commit b291f0e | sign-off coverage check |
+| Mutants caught | 85% | 86.7% (26 of 30), control 19 of 20 | sign-off mutants check, commit d557bc3 |
+| Utilization over the L | 62%, fixed at RTL freeze | 63.0% | run 17, `make check-utilization` |
+| Cells | about 108,000 | 167,505 synthesized | run 17 |
+| Router violations | none | 0 | run 17, `make check-route` |
+| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.050 ns setup, +0.097 ns hold | run 17 |
+| Decap in free sites | 70% | 91.7% | run 17, `make check-decap` |
+| Spare cells | 2% of cell area, 150 um reach | 2.17%, 119.6 um | run 17, `make check-spares` |
+| Scan shift through all 8 chains | every chain | pass, 8 x 4,280 flops | run 17, `make scan-check` |
+| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 17, `make equiv` |
+| Four-state reset run | no unknown control output | pass | commit b291f0e, `make reset-check` |
+| Antennas | none | 0 | run 17, sign-off |
+| Power grid, placement | clean | pass, 7 of 7 and 3 of 3 | run 17, sign-off |
+| Structure and equivalence (sign-off) | pass | pass, 7 of 7 and 6 of 6 | run 17 |
+| Clock-domain crossings (sign-off) | every crossing listed and safe | pass, with SOLVE_BUSY registered on clk | run 17 |
 | Setup and hold, every mode and corner, sign-off extraction | no negative slack | setup -0.042 ns (func); hold -1.285 ns (shift), -0.757 ns (mbist) | run 11, signoff/pending |
-| Static IR drop at peak workload | 1.6% | 3.50% VDD, 3.43% VSS (fail) | run 11, signoff/pending |
-| LVS | clean | pass, 12 of 12 | run 11 |
-| DRC and fill density | clean | not run to its end | run 11 |
+| Static IR drop at peak workload | 1.6% | 1.37% VDD, 1.05% VSS, 0.352 W | run 17, sign-off |
+| LVS | clean | pass, 12 of 12 | run 17 |
+| DRC and fill density | clean | density: 9 Activ windows over the notch (pending); other rules not run to their end | run 17 |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the routed netlist | run 11, sign-off gatesim 24 of 24 |
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
-of each. The RTL was frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2 with
-the SRAMs); the outline was fixed from it at 4,170 x 2,780 um, and the spec gives the five taps per rail.
+of each. The RTL was first frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2
+with the SRAMs); the outline was fixed from it at 4,170 x 2,780 um, and the spec gives the five taps per rail. The
+crossing check then called for the solver's busy flag to be registered on clk before it crosses, and the RTL is frozen
+again at commit b0d4259, with 167,505 synthesized cells (2.947 mm2 of cells, 4.471 mm2 with the SRAMs) in the same
+outline.
 
 ## Tests
 
@@ -60,7 +62,7 @@ sign-off command's lock, design, bench, coverage and mutant checks. It then synt
 through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
 DEF, clock trees, spares, global and detailed routing and the ECO stage, fails on a router violation or negative slack
 that `signoff/pending` does not list (`scripts/check_route.py`), fills the metal and proves the last netlist equal to
-the RTL. It passed at commit 6207f06 from an empty home in 47 minutes.
+the RTL. It passed at commit 6046585 from an empty home in 43 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS and the hand-off views, runs the project's
 own checks (`make own-checks`: decap, spares, utilization, route, scan shift, four-state reset and equivalence) and
