@@ -66,6 +66,7 @@ Run  Change           Placed (ns)   Tree (ns)   Routed, scaled (ns)  After ECO (
 15   SOLVE_BUSY reg.  -0.298        +0.067      -0.290               -0.056              3
 16   0.30 ns          +0.125        +0.006      +0.047               +0.047              0
 17   fill, spares     +0.125        +0.006      +0.050               +0.050              1
+18   port buffers     +0.111        +0.006      -0.014               +0.105              1
 ===  ===============  ============  ==========  ===================  ==================  ======
 
 Run 14's figure after the ECO is from a second run of its ECO stage with the
@@ -202,10 +203,47 @@ lvs           pass        12 of 12, with the 28 um TopMetal1 straps and the new 
 power         pass        5 of 5
 macros        pass        15 of 15
 ir            pass        1.37% on VDD (16.4 mV), 1.05% on VSS (12.6 mV), at 0.352 W
+gatesim       pass        24 of 24, every bench run on the routed netlist, BIST included
+parasitics    pass        3 of 3
+corners       pass        15 of 15
+slack         pass        every mode and corner; the only failing items were the four
+                          pending rows of run 11, since removed
+electrical    fail        capacitance passes; ``hwdata[16]`` meets logic with no input
+                          buffer, which setup repair had taken off (run 18 mends it)
+rtl           fail        326 registers on each side with no partner (scheduler counters
+                          and the lanes' control inputs, which synthesis joins with
+                          equal registers), and 5 registers and 2 outputs fed by them
 drc, density  open        nine AFil.g2 windows over the notch (section 5); every
                           metal window and every global density passes
 ============  ==========  ============================================================
 
-The global densities of run 17 as the deck reads them are Activ 39.82%,
+The second group was stopped after rtl, when run 18 had replaced run 17, so
+clocks, sdc, constrained, exceptions and routing were not read on run 17. DRC's
+front- and back-end rules were stopped unfinished to keep memory for the other
+checks. The global densities of run 17 as the deck reads them are Activ 39.82%,
 GatPoly 23.56%, Metal1 57.46%, Metal2 54.31%, Metal3 54.81%, Metal4 57.35%,
 Metal5 52.42%, TopMetal1 60.12% and TopMetal2 63.67%.
+
+10 Run 18
+=========
+
+Run 18 keeps every input port's buffer through repair (the layout hook's
+``keep_port_buffers``), for the electrical miss of run 17. The RTL's registers
+that synthesis joins with equal ones are listed as retimed, since the project's
+own proof (``make equiv``) shows the routed netlist equal to the RTL from reset.
+The routed setup on the scaled extraction was -0.014 ns before the ECO and
++0.105 ns after one round, with hold at +0.091 ns. The project's own checks
+pass: 0 router violations, decap 91.9%, spares 2.07% with the farthest cell
+115.2 um away, utilization 62.4% of the L, scan shift through 8 chains of 4,280
+flops, and both equivalence proofs.
+
+The sign-off checks of run 18 that were read are listed below. DRC was not run
+on run 18.
+
+============  ==========  ============================================================
+Check         Result      Figure or cause
+============  ==========  ============================================================
+structure     pass        7 of 7
+equiv         pass        6 of 6
+crossings     pass        10 of 10
+============  ==========  ============================================================

@@ -7,17 +7,19 @@ pilot, and solves for new weights by conjugate gradients every slot. Equalized c
 the HS-DSCH despreader. The block holds 21 SRAMs and has AHB-Lite registers and a memory BIST user register on the
 chip's TAP. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout of ceq, run 17](doc/images/ceq_routed.png)
+![Routed layout of ceq, run 18](doc/images/ceq_routed.png)
 
-Routed layout of run 17 (commit b291f0e, `make picture-routed`): the L outline of 4,170 x 2,780 um with the northeast
+Routed layout of run 18 (commit 266241c, `make picture-routed`): the L outline of 4,170 x 2,780 um with the northeast
 notch blocked, the SRAM strips along the edges with their channels open at both ends, and the east stack of
 covariance and channel banks.
 
-**The design is not signed off.** The sign-off checks ran in groups on the filled GDS of run 17
-(`runs/closing.rst`, section 9). Lock, design, bench, coverage, size, structure, equivalence, crossings, grid,
-placement, antennas, LVS, power and macros pass there. The density rules of DRC pass but for nine Activ windows that
-overlap the notch, which holds nothing of the block. The front- and back-end rules of DRC have not run to their end.
-The timing, electrical, clock, constraint and gate-level checks of run 17 are still to be read. Every open item is in `signoff/pending` with its figure.
+**The design is not signed off.** The sign-off checks ran in groups on the filled GDS of run 17 and then of run 18,
+which differs from it only in keeping every input port's buffer through repair (`runs/closing.rst`, sections 9 and
+10). On run 17, lock, design, bench, coverage, size, structure, equivalence, crossings, grid, placement, antennas,
+LVS, power, IR drop, macros, gate-level simulation, parasitics, corners and slack in every mode and corner pass.
+Its density rules pass but for nine Activ windows that overlap the notch, which holds nothing of the block, and
+the front- and back-end rules of DRC have not run to their end on any run. On run 18, structure, equivalence, crossings, placement and antennas pass, and the other checks were still running when this was written. Every open item is in
+`signoff/pending` with its figure.
 
 ## Targets
 
@@ -30,24 +32,24 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off bench check at commit b291f0e |
 | Bench coverage, lines and branches | 90% | 98.9% and 98.0% (commit ef84836); pass, 3 of 3, at commit b291f0e | sign-off coverage check |
 | Mutants caught | 85% | 86.7% (26 of 30), control 19 of 20 | sign-off mutants check, commit d557bc3 |
-| Utilization over the L | 62%, fixed at RTL freeze | 63.0% | run 17, `make check-utilization` |
-| Cells | about 108,000 | 167,505 synthesized | run 17 |
-| Router violations | none | 0 | run 17, `make check-route` |
-| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.050 ns setup, +0.097 ns hold | run 17 |
-| Decap in free sites | 70% | 91.7% | run 17, `make check-decap` |
-| Spare cells | 2% of cell area, 150 um reach | 2.17%, 119.6 um | run 17, `make check-spares` |
-| Scan shift through all 8 chains | every chain | pass, 8 x 4,280 flops | run 17, `make scan-check` |
-| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 17, `make equiv` |
+| Utilization over the L | 62%, fixed at RTL freeze | 62.4% | run 18, `make check-utilization` |
+| Cells | about 108,000 | 167,505 synthesized | run 18 |
+| Router violations | none | 0 | run 18, `make check-route` |
+| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.105 ns setup, +0.091 ns hold | run 18 |
+| Decap in free sites | 70% | 91.9% | run 18, `make check-decap` |
+| Spare cells | 2% of cell area, 150 um reach | 2.07%, 115.2 um | run 18, `make check-spares` |
+| Scan shift through all 8 chains | every chain | pass, 8 x 4,280 flops | run 18, `make scan-check` |
+| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 18, `make equiv` |
 | Four-state reset run | no unknown control output | pass | commit b291f0e, `make reset-check` |
 | Antennas | none | 0 | run 17, sign-off |
 | Power grid, placement | clean | pass, 7 of 7 and 3 of 3 | run 17, sign-off |
-| Structure and equivalence (sign-off) | pass | pass, 7 of 7 and 6 of 6 | run 17 |
-| Clock-domain crossings (sign-off) | every crossing listed and safe | pass, with SOLVE_BUSY registered on clk | run 17 |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | setup -0.042 ns (func); hold -1.285 ns (shift), -0.757 ns (mbist) | run 11, signoff/pending |
+| Structure and equivalence (sign-off) | pass | pass, 7 of 7 and 6 of 6 | runs 17 and 18 |
+| Clock-domain crossings (sign-off) | every crossing listed and safe | pass, with SOLVE_BUSY registered on clk | runs 17 and 18 |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass | run 17 |
 | Static IR drop at peak workload | 1.6% | 1.37% VDD, 1.05% VSS, 0.352 W | run 17, sign-off |
 | LVS | clean | pass, 12 of 12 | run 17 |
 | DRC and fill density | clean | density: 9 Activ windows over the notch (pending); other rules not run to their end | run 17 |
-| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the routed netlist | run 11, sign-off gatesim 24 of 24 |
+| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the routed netlist | run 17, sign-off gatesim 24 of 24 |
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
 of each. The RTL was first frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2
 with the SRAMs); the outline was fixed from it at 4,170 x 2,780 um, and the spec gives the five taps per rail. The
