@@ -246,4 +246,10 @@ Check         Result      Figure or cause
 structure     pass        7 of 7
 equiv         pass        6 of 6
 crossings     pass        10 of 10
+placement     pass        3 of 3
+antenna       pass        0 violations
+grid          pass        7 of 7
+electrical    pass        28 of 28, every input port buffered, capacitance in limits
+slack         pass        63 of 63: setup, hold, recovery, removal and pulse width in
+                          func, shift and mbist at both corners
 ============  ==========  ============================================================

@@ -18,7 +18,7 @@ which differs from it only in keeping every input port's buffer through repair (
 10). On run 17, lock, design, bench, coverage, size, structure, equivalence, crossings, grid, placement, antennas,
 LVS, power, IR drop, macros, gate-level simulation, parasitics, corners and slack in every mode and corner pass.
 Its density rules pass but for nine Activ windows that overlap the notch, which holds nothing of the block, and
-the front- and back-end rules of DRC have not run to their end on any run. On run 18, structure, equivalence, crossings, placement and antennas pass, and the other checks were still running when this was written. Every open item is in
+the front- and back-end rules of DRC have not run to their end on any run. On run 18, structure, equivalence, crossings, placement, antennas, grid, the electrical checks and slack in every mode and corner pass, and the other checks were still running when this was written. Every open item is in
 `signoff/pending` with its figure.
 
 ## Targets
@@ -45,7 +45,8 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Power grid, placement | clean | pass, 7 of 7 and 3 of 3 | run 17, sign-off |
 | Structure and equivalence (sign-off) | pass | pass, 7 of 7 and 6 of 6 | runs 17 and 18 |
 | Clock-domain crossings (sign-off) | every crossing listed and safe | pass, with SOLVE_BUSY registered on clk | runs 17 and 18 |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass | run 17 |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63 | runs 17 and 18 |
+| Slew, capacitance, fanout and port buffers (sign-off) | clean | pass, 28 of 28 | run 18 |
 | Static IR drop at peak workload | 1.6% | 1.37% VDD, 1.05% VSS, 0.352 W | run 17, sign-off |
 | LVS | clean | pass, 12 of 12 | run 17 |
 | DRC and fill density | clean | density: 9 Activ windows over the notch (pending); other rules not run to their end | run 17 |
