@@ -1176,7 +1176,9 @@ VSS   12.6 mV     1.05%           1.6%
 
 Utilization is 62% over the L and is fixed at RTL freeze.
 
-Spare cells take 2% of the cell area, about 77,000 um2 at 3.77 mm2 of cells.
+Spare cells take 2% of the cell area, about 77,000 um2 at 3.8 mm2 of cells.
+The groups are sized at 2.1% when they are placed after the clock tree, because
+repair on the routes and the ECO still add cells.
 They are placed in groups on a grid of at most 200 um pitch. On a square grid
 the farthest point is at 0.71 times the pitch, 141 um, so no standard cell is
 more than 150 um from a group. Each quarter of the box is split into 10 x 7
@@ -1190,16 +1192,16 @@ kit's Metal1 spacing rule. Decap and fill cells go in one pass, largest first,
 so fill cells take only the gaps that no decap cell fits. Metal fill meets the
 density rules on all layers and goes in after the ECO stage.
 
-The results of run 10 are listed below, measured on the filled layout by the
+The results of run 18 are listed below, measured on the filled layout by the
 project's own checks.
 
 ======================  ==============================================  ==========
 Target                  Measured                                        Limit
 ======================  ==============================================  ==========
-utilization over the L  61.8% (3.847 mm2 of cells, 1.524 mm2 of SRAMs)  62%
-spare cells             2.04%, 232 groups of 22 cells                   2%
-spare reach             118.2 um to the farthest cell                   150 um
-decap                   92.1% of 1,688,705 free sites                   70%
+utilization over the L  62.4% (3.898 mm2 of cells, 1.524 mm2 of SRAMs)  62%
+spare cells             2.07%, 232 groups of 23 cells                   2%
+spare reach             115.2 um to the farthest cell                   150 um
+decap                   91.9% of 1,660,540 free sites                   70%
 ======================  ==============================================  ==========
 
 12 Test
