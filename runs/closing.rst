@@ -252,4 +252,9 @@ grid          pass        7 of 7
 electrical    pass        28 of 28, every input port buffered, capacitance in limits
 slack         pass        63 of 63: setup, hold, recovery, removal and pulse width in
                           func, shift and mbist at both corners
+rtl           fail        with the joined registers listed as retimed, 7 registers of
+                          the estimator and output stage, the two ``sof`` outputs and
+                          four channel-bank enables differ in the check's comparison
+                          from matching start states; ``make equiv`` proves the same
+                          netlist equal to the RTL from reset (signoff/pending)
 ============  ==========  ============================================================
