@@ -238,7 +238,9 @@ pass: 0 router violations, decap 91.9%, spares 2.07% with the farthest cell
 flops, and both equivalence proofs.
 
 The sign-off checks of run 18 that were read are listed below. DRC was not run
-on run 18.
+on run 18. LVS, IR drop, gate-level simulation, parasitics, corners, macros,
+clocks, the constraint checks and routing had not finished when this record
+was written, and no figure of theirs is claimed for run 18.
 
 ============  ==========  ============================================================
 Check         Result      Figure or cause
@@ -249,6 +251,7 @@ crossings     pass        10 of 10
 placement     pass        3 of 3
 antenna       pass        0 violations
 grid          pass        7 of 7
+power         pass        5 of 5
 electrical    pass        28 of 28, every input port buffered, capacitance in limits
 slack         pass        63 of 63: setup, hold, recovery, removal and pulse width in
                           func, shift and mbist at both corners

@@ -18,7 +18,7 @@ which differs from it only in keeping every input port's buffer through repair (
 10). On run 17, lock, design, bench, coverage, size, structure, equivalence, crossings, grid, placement, antennas,
 LVS, power, IR drop, macros, gate-level simulation, parasitics, corners and slack in every mode and corner pass.
 Its density rules pass but for nine Activ windows that overlap the notch, which holds nothing of the block, and
-the front- and back-end rules of DRC have not run to their end on any run. On run 18, structure, equivalence, crossings, placement, antennas, grid, the electrical checks and slack in every mode and corner pass. Its rtl check finds seven registers of the estimator and output stage that differ from the RTL from matching start states, while the project's own proof shows the netlist equal to the RTL from reset; this is open. LVS, power, IR drop and gate-level simulation of run 18 were still running when this was written. Every open item is in
+the front- and back-end rules of DRC have not run to their end on any run. On run 18, structure, equivalence, crossings, placement, antennas, grid, the electrical checks and slack in every mode and corner pass. Its rtl check finds seven registers of the estimator and output stage that differ from the RTL from matching start states, while the project's own proof shows the netlist equal to the RTL from reset; this is open. Power passes on run 18 too. Its LVS, IR drop, gate-level simulation, clocks, constraint and routing checks were still running when this was written, and nothing of them is claimed. Every open item is in
 `signoff/pending` with its figure.
 
 ## Targets
