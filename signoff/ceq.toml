@@ -72,6 +72,15 @@ registers = ["u_sched.lane_ctl", "g_pair[*].g_lane[*].u_lane.s1_conj", "g_pair[*
              "u_sched.g_pair[*].op_p"]
 reason    = "next-state logic rebuilt by layout repair, or registers that synthesis joined with equal ones (run 17's rtl check found 326 of them with no partner); equal from reset by the project's own sequential proof"
 
+# group_fresh resets to 1. With no set flop in use, synthesis holds it as its
+# complement in a reset flop, which the check does not pair; run 18's rtl check
+# then found these seven next states different. The project's own proof (make
+# equiv) shows them equal to the RTL from reset, and the outputs and bank
+# enables that they feed rest on the check's random runs.
+[[retimed]]
+registers = ["u_est.group_fresh*", "u_est.engine_fresh", "u_est.chan_men_q*", "u_out.head_sof*"]
+reason    = "group_fresh is held as its complement in a reset flop, and the check fails it and the registers that it feeds (run 18: seven next states, chp0_sof, chp1_sof and the channel banks' A_MEN and A_WEN); equal from reset by the project's own sequential proof"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
