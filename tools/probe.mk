@@ -1,0 +1,48 @@
+# ============================================================================
+# probe.mk : slot timeline probe at a chosen word spacing
+# ============================================================================
+
+PROBE_DIR     ?= build/probe_slot
+PROBE_THREADS ?= 3
+PROBE_GAP     ?= 20
+PROBE_SLOTS   ?= 2
+PROBE_GAPS    ?= 20 40 100 400 1000
+
+PROBE_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+PROBE_RTL     := rtl/ceq_pkg.sv $(filter-out rtl/ceq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PROBE_MACROS  := $(PROBE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(PROBE_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(PROBE_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                 $(PROBE_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+PROBE_CELLS   := tb/sg13g2_slgcp_1.v
+PROBE_BENCH   := tests/slot_probe_tb.sv tb/ceq_tb_source.sv tb/ceq_tb_ahb.sv
+PROBE_BINARY  := $(PROBE_DIR)/obj/Vslot_probe_tb
+
+# ---------------------------------------------------------------- Verilator
+$(PROBE_BINARY): $(PROBE_RTL) $(PROBE_BENCH) $(PROBE_CELLS)
+	mkdir -p $(PROBE_DIR)
+	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module slot_probe_tb --timescale 1ns/1ps -j $(PROBE_THREADS) --output-split 4000 \
+	  --Mdir $(PROBE_DIR)/obj -o Vslot_probe_tb \
+	  $(PROBE_RTL) $(PROBE_MACROS) $(PROBE_CELLS) $(PROBE_BENCH) > $(PROBE_DIR)/build.log 2>&1 \
+	  || (tail -40 $(PROBE_DIR)/build.log; exit 1)
+
+.PHONY: probe-build
+probe-build: $(PROBE_BINARY)
+
+# ---------------------------------------------------------------- runs
+# One spacing, or each of PROBE_GAPS with the verdict line of each
+.PHONY: probe
+probe: $(PROBE_BINARY)
+	mkdir -p $(PROBE_DIR)/logs
+	$(PROBE_BINARY) +gap=$(PROBE_GAP) +slots=$(PROBE_SLOTS) > $(PROBE_DIR)/logs/gap$(PROBE_GAP).log 2>&1
+	grep -v '^- ' $(PROBE_DIR)/logs/gap$(PROBE_GAP).log
+	grep -q '^PROBE PASS' $(PROBE_DIR)/logs/gap$(PROBE_GAP).log
+
+.PHONY: probe-sweep
+probe-sweep: $(PROBE_BINARY)
+	mkdir -p $(PROBE_DIR)/logs
+	@for gap in $(PROBE_GAPS); do \
+	  $(PROBE_BINARY) +gap=$$gap +slots=$(PROBE_SLOTS) > $(PROBE_DIR)/logs/gap$$gap.log 2>&1; \
+	  grep '^PROBE' $(PROBE_DIR)/logs/gap$$gap.log || echo "PROBE FAIL: gap $$gap, no verdict"; \
+	done
