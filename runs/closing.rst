@@ -166,14 +166,45 @@ Mutant                                  Why no port sees it
                                         found that cancels all 64 elements to one bit.
 ======================================  ==============================================================
 
-8 Weaknesses not settled
-========================
+8 Word spacing and the solver's start slot
+==========================================
 
-A reading of the RTL suggests that at sample spacings well above 20 clk
-cycles, slower than the nominal rate, ``slot_ready`` may fire before the next
-slot begins. The solver would then abandon a late solve at the next slot start,
-where the specification places it at the start of slot s+2. No run covers
-this yet.
+The sample interface sets only a minimum word spacing of 20 cycles, with
+20.18 on average. The slot probe (``tests/slot_probe_tb.sv``, ``make probe``
+and ``make probe-sweep``) feeds words at a constant spacing and records, for
+the first full slot, when ``slot_ready`` comes, in which slot the solve starts
+and whether it finishes. Its results on the frozen RTL (commit b0d4259) are
+given below, with cycles counted from power-on.
+
+=======  ====================  =====================  ============  ===========================
+Spacing  ``slot_ready`` cycle  Input slot, chip then  Solve starts  Outcome
+=======  ====================  =====================  ============  ===========================
+20       103,494               1, 18                  slot 1        finished, set active slot 2
+80       410,121               1, 1                   slot 1        finished, set active slot 2
+98       502,119               1, 0                   slot 1        finished, set active slot 2
+99       507,230               0, 2,559               slot 0        abandoned at slot 1's start
+400      2,047,994             0, 2,559               slot 0        abandoned at slot 1's start
+1000     5,119,394             0, 2,559               slot 0        abandoned at slot 1's start
+=======  ====================  =====================  ============  ===========================
+
+From a constant spacing of 99 cycles, the last covariance batch and the
+channel drain finish before chip 0 of the next slot is accepted. The solver
+then records slot s as its start slot and abandons the solve when slot s + 1
+starts, where the specification places the abandon at the start of slot s + 2.
+No set from the solver ever becomes active, and the outputs stay invalid unless
+software loads a set. At spacings of 86 to 98 cycles ``slot_ready`` falls
+between the two words of chip 0 of slot s + 1, and ``SOLVE_LATE`` is raised at
+that boundary although the set becomes active on time at the next one. A single
+pause of several hundred cycles at a slot end is expected to act in the same
+way, but was not run.
+
+This is a fault of the frozen RTL, and it is open (``signoff/pending``). The
+bench runs at 20 to 25 cycles, and at random spacings of 20 to 60 cycles
+over 260 words that hold no slot end, which is why none of its runs fails. A
+fix holds ``slot_ready`` until the estimator has seen the next slot start,
+and lets set control flag ``SOLVE_LATE`` only for a solve that started in
+the slot before the boundary. It needs a new synthesis, layout and sign-off,
+and has not been made.
 
 9 Sign-off of run 17
 ====================
