@@ -586,6 +586,11 @@ about 2,578 to 5,050  the solver normalizes R and h of slot s and runs eight ite
 5,120                 slot s + 2 starts to clear covariance buffer b
 ====================  ====================================================================================
 
+Slot s is reported ready only once the first frame of slot s + 1 has begun.
+Words may come slower than the nominal rate, and the last batch can then end
+before slot s + 1 starts. The solve must still start in slot s + 1, since its
+abandon and the ``SOLVE_LATE`` flag count slots from its start.
+
 6.2 Solver timing within a slot
 -------------------------------
 

@@ -794,22 +794,31 @@ module ceq_est
 
   logic [COUNT_W-1:0] outstanding [2];
   logic [1:0]         last_batch;
+  logic [1:0]         next_begun;
   logic [1:0]         complete;
+  logic               boundary;
+
+  // A slot is ready only once the next slot's first frame has begun. At slow
+  // word spacing the last batch can end before that, and the solver would
+  // take the old slot as its start slot and abandon the solve one slot early.
+  assign boundary = word_accept && (chip_slot_q == '0) && phase_q;
 
   for (genvar b = 0; b < 2; b++) begin : g_slot
-    assign complete[b] = h_written[b] && last_batch[b] && (outstanding[b] == '0);
+    assign complete[b] = h_written[b] && last_batch[b] && next_begun[b] && (outstanding[b] == '0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '{default: '0};
       last_batch  <= '0;
+      next_begun  <= '0;
       h_written   <= '0;
       slot_ready  <= 1'b0;
       slot_buffer <= 1'b0;
     end else if (discard) begin
       outstanding <= '{default: '0};
       last_batch  <= '0;
+      next_begun  <= '0;
       h_written   <= '0;
       slot_ready  <= 1'b0;
     end else begin
@@ -835,7 +844,11 @@ module ceq_est
       end
       if (slot_start) begin
         last_batch[new_parity] <= 1'b0;
+        next_begun[new_parity] <= 1'b0;
         h_written[new_parity]  <= 1'b0;
+      end
+      if (boundary) begin
+        next_begun[!slot_parity] <= 1'b1;
       end
     end
   end

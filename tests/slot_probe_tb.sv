@@ -306,6 +306,8 @@ module slot_probe_tb;
                          number(end_cycle[0]), number(end_slot[0]));
     end else if (slots >= 2 && active_at[0] != 2) begin
       reason = $sformatf("set of slot 0 active in slot %0d, expected slot 2", active_at[0]);
+    end else if (late_events != 0) begin
+      reason = $sformatf("SOLVE_LATE raised %0d times at a constant spacing", late_events);
     end
 
     if (reason == "") begin
