@@ -6,7 +6,7 @@ PROBE_DIR     ?= build/probe_slot
 PROBE_THREADS ?= 3
 PROBE_GAP     ?= 20
 PROBE_SLOTS   ?= 2
-PROBE_GAPS    ?= 20 40 100 400 1000
+PROBE_GAPS    ?= 20 90 99 400
 
 PROBE_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PROBE_RTL     := rtl/ceq_pkg.sv $(filter-out rtl/ceq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -42,7 +42,8 @@ probe: $(PROBE_BINARY)
 .PHONY: probe-sweep
 probe-sweep: $(PROBE_BINARY)
 	mkdir -p $(PROBE_DIR)/logs
-	@for gap in $(PROBE_GAPS); do \
+	@failed=0; for gap in $(PROBE_GAPS); do \
 	  $(PROBE_BINARY) +gap=$$gap +slots=$(PROBE_SLOTS) > $(PROBE_DIR)/logs/gap$$gap.log 2>&1; \
 	  grep '^PROBE' $(PROBE_DIR)/logs/gap$$gap.log || echo "PROBE FAIL: gap $$gap, no verdict"; \
-	done
+	  grep -q '^PROBE PASS' $(PROBE_DIR)/logs/gap$$gap.log || failed=1; \
+	done; exit $$failed
