@@ -224,6 +224,7 @@ signoff-bench:
 own-checks: checks check-route
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) reset-check
+	$(MAKE) probe-sweep
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages
 
 signoff: gds views
@@ -233,8 +234,8 @@ signoff: gds views
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
-# Sources, bench and coverage, the full-size flow through detailed routing and
-# the ECO with its router and slack check, the early sign-off on the placed DEF,
-# and equivalence of the last netlist to the RTL
-ci: lint unit signoff-bench all early check-route final
+# Sources, bench and coverage, the slot probe, the full-size flow through
+# detailed routing and the ECO with its router and slack check, the early
+# sign-off on the placed DEF, and equivalence of the last netlist to the RTL
+ci: lint unit signoff-bench probe-sweep all early check-route final
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages
