@@ -173,8 +173,8 @@ The sample interface sets only a minimum word spacing of 20 cycles, with
 20.18 on average. The slot probe (``tests/slot_probe_tb.sv``, ``make probe``
 and ``make probe-sweep``) feeds words at a constant spacing and records, for
 the first full slot, when ``slot_ready`` comes, in which slot the solve starts
-and whether it finishes. Its results on the frozen RTL (commit b0d4259) are
-given below, with cycles counted from power-on.
+and whether it finishes. Its results on the RTL of commit b0d4259 are given
+below, with cycles counted from power-on.
 
 =======  ====================  =====================  ============  ===========================
 Spacing  ``slot_ready`` cycle  Input slot, chip then  Solve starts  Outcome
@@ -198,13 +198,28 @@ that boundary although the set becomes active on time at the next one. A single
 pause of several hundred cycles at a slot end is expected to act in the same
 way, but was not run.
 
-This is a fault of the frozen RTL, and it is open (``signoff/pending``). The
-bench runs at 20 to 25 cycles, and at random spacings of 20 to 60 cycles
-over 260 words that hold no slot end, which is why none of its runs fails. A
-fix holds ``slot_ready`` until the estimator has seen the next slot start,
-and lets set control flag ``SOLVE_LATE`` only for a solve that started in
-the slot before the boundary. It needs a new synthesis, layout and sign-off,
-and has not been made.
+The bench runs at 20 to 25 cycles, and at random spacings of 20 to 60 cycles
+over 260 words that hold no slot end, which is why none of its runs had
+failed. The estimator now reports a slot ready only once the first frame of the
+next slot has begun (commit 29d6c56), so that the solve starts in slot s + 1
+at any spacing, and the probe also fails on any ``SOLVE_LATE`` at a constant
+spacing. On the new RTL every bench run passes, and at 20 cycles ``slot_ready``
+comes on the same cycle as before. The probe passes at every spacing that was
+run, with no ``SOLVE_LATE``, as given below.
+
+=======  ====================  =====================  ============  ===========================
+Spacing  ``slot_ready`` cycle  Input slot, chip then  Solve starts  Outcome
+=======  ====================  =====================  ============  ===========================
+20       103,494               1, 18                  slot 1        finished, set active slot 2
+98       502,219               1, 0                   slot 1        finished, set active slot 2
+99       507,340               1, 0                   slot 1        finished, set active slot 2
+400      2,048,761             1, 0                   slot 1        finished, set active slot 2
+1000     5,121,361             1, 0                   slot 1        finished, set active slot 2
+=======  ====================  =====================  ============  ===========================
+
+Spacings of 40, 60, 80, 85 to 90, 93, 95, 97 and 100 cycles pass as well. ``make probe-sweep``
+runs 20, 90, 99 and 400 cycles in CI and among the own checks. The change
+needed a new synthesis, layout and sign-off, which are run 19.
 
 9 Sign-off of run 17
 ====================
