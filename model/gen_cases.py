@@ -415,7 +415,11 @@ def case_ownership():
     case.block.write_ctrl(True, True, sw_own=True, commit=True)
     case.chips_of(cm.SLOT_CHIPS - 1201)
     case.signal.full_scale = {}
-    case.chips_of(cm.SLOT_CHIPS - 20)
+
+    # Slot 2 starts 2,000 cycles late, so slot 1 must not be reported ready in the gap
+    case.send(1, gap=2000)
+    case.send(1)
+    case.chips_of(cm.SLOT_CHIPS - 21)
 
     # Solver set of slot 1, due at the start of slot 3
     result = case.block.pending.get(3)

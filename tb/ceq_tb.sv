@@ -34,6 +34,7 @@ module ceq_tb;
   localparam int ACTIVE_SET    = 2;
   localparam int SOLVE_BUSY    = 3;
   localparam int CORE_READY    = 4;
+  localparam int SOLVE_LATE    = 8;
   localparam logic [31:0] STICKY = 32'h0000_1F00;
 
   // --------------------------------------------------------------------------
@@ -731,8 +732,10 @@ module ceq_tb;
     // The solver's set of slot 1 is complete before its boundary, then a realignment abandons it
     u_source.wait_paused();
     status_read(value);
-    if (value[SOLVE_BUSY] !== 1'b0 || value[SET_VALID] !== 1'b1 || value[ACTIVE_SET] !== 1'(weight_set)) begin
-      fail($sformatf("STATUS %08h late in slot 2: expected the solve done and set %0d active", value, weight_set));
+    if (value[SOLVE_BUSY] !== 1'b0 || value[SOLVE_LATE] !== 1'b0 || value[SET_VALID] !== 1'b1 ||
+        value[ACTIVE_SET] !== 1'(weight_set)) begin
+      fail($sformatf("STATUS %08h late in slot 2: expected the solve done, no SOLVE_LATE and set %0d active",
+                     value, weight_set));
     end
     check_set(2, 1 - weight_set);
     u_source.resume();
