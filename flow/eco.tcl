@@ -45,6 +45,43 @@ proc extracted_slack {label} {
   report_tns -min -digits 3
 }
 
+# ---------------------------------------------------------------- SRAM clocks
+# An SRAM's read path binds at the slow corner, while its inputs have about
+# 5 ns to spare. Where a read path misses the setup margin, the SRAM's leaf
+# buffer is fed from the driver one buffer further up the tree, which clocks
+# the SRAM earlier by that buffer's delay.
+proc advance_macro_clocks {} {
+  global eco_setup_margin
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match RM_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $eco_setup_margin} {
+      continue
+    }
+    set leaf_net [[$inst findITerm A_CLK] getNet]
+    set leaf [[lindex [$leaf_net getITerms] [lsearch -exact [lmap term [$leaf_net getITerms] {$term isOutputSignal}] 1]] getInst]
+    set leaf_input [$leaf findITerm A]
+    set middle_net [$leaf_input getNet]
+    set middle [[lindex [$middle_net getITerms] [lsearch -exact [lmap term [$middle_net getITerms] {$term isOutputSignal}] 1]] getInst]
+    if {![string match sg13g2_buf_* [[$middle getMaster] getName]]} {
+      continue
+    }
+    set upper_net [[$middle findITerm A] getNet]
+    puts [format "eco: %s read slack %.3f ns, %s moved from %s to %s" [$inst getName] \
+            [get_property [lindex $paths 0] slack] [$leaf getName] [$middle_net getName] [$upper_net getName]]
+    $leaf_input disconnect
+    $leaf_input connect $upper_net
+    foreach net [list $middle_net $upper_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 # ---------------------------------------------------------------- one round
 # Fillers and decap give way to new and resized cells and come back after.
 # Every other cell is locked, so only the repaired nets are routed again. The
@@ -72,6 +109,7 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
+  advance_macro_clocks
   repair_design -cap_margin $eco_cap_margin -max_utilization 95
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 95
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 95
@@ -91,14 +129,15 @@ proc eco_round {round} {
 }
 
 # ---------------------------------------------------------------- rounds
-# Rounds go on while setup misses, hold comes within half its margin or a
-# capacitance limit is broken, up to eco_rounds.
+# Rounds go on while setup comes within half its margin, hold within half its
+# margin or a capacitance limit is broken, up to eco_rounds. The scaled
+# extraction read setup 23 ps better than sign-off on run 19.
 extracted_slack before
 report_scenes before
 puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= $eco_hold_margin / 2.0 && [sta::max_capacitance_violation_count] == 0} {
+  if {[worst_slack -max] >= $eco_setup_margin / 2.0 && [worst_slack -min] >= $eco_hold_margin / 2.0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
   eco_round $round
