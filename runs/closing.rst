@@ -307,3 +307,64 @@ rtl           fail        with the joined registers listed as retimed, 7 registe
                           from matching start states; ``make equiv`` proves the same
                           netlist equal to the RTL from reset (signoff/pending)
 ============  ==========  ============================================================
+
+The group that held LVS, IR drop, gate-level simulation and the rest was
+stopped at the end of a session before it had finished. A whole run on run 18
+was started after it and stopped, after lock, design, size, structure,
+placement and equiv had passed, when the flow of run 19 needed its memory. Run 18 has no DRC, LVS or
+IR figure of its own.
+
+11 Run 19
+=========
+
+Run 19 is the RTL of commit 29d6c56, with the slot ready fix of section 8,
+through run 18's flow. Synthesis gives 167,728 cells (2.963 mm2 of cells,
+4.487 mm2 with the SRAMs), 223 more than at commit b0d4259, in the same
+outline. The ECO read setup at +0.006 ns and hold at +0.014 ns before its round
+and +0.006 and +0.100 ns after it, with 0 router violations. Sign-off's slack
+check failed setup in func and mbist at the slow corner, on two read paths of
+pair 1's sample bank.
+
+.. code-block:: text
+
+   FAIL  slack        61 of 63 items passed, 1331 s
+           fail setup/func/slow_1p08V_125C: -0.016822 ns (at least 0),
+             g_pair[1].u_smp_bank.g_256x64.u_macro/A_DOUT[21] to
+             g_pair[1].u_smp_bank.dout[21]$_DFF_PP0_/D; 2 of 70681 endpoints miss
+
+The SRAM's clock came 0.31 ns after its capture flops' (2.568 against
+2.255 ns), behind a buffer of 0.32 ns that drives five leaves, and its read
+took 5.49 ns into a wire of 164 fF. The flow's scaled extraction read this
+path 23 ps better than sign-off. The electrical check passed, 28 of 28, and
+hold at sign-off was +0.088 ns.
+
+12 Run 20
+=========
+
+The ECO stage now clocks an SRAM earlier where one of its read paths misses
+the setup margin. It feeds the SRAM's leaf buffer from the driver one buffer
+further up the tree, since the SRAM's inputs have about 5 ns to spare. Rounds
+now go on while setup is under half its margin, where they stopped at zero
+before. Two
+SRAMs were moved, as the ECO log shows.
+
+.. code-block:: text
+
+   eco: g_chan\[1\].u_chan_bank.g_256x48.u_macro read slack 0.079 ns, clkbuf_leaf_1955_clk moved from clknet_12_338__f_clk to clknet_11_67_0_clk
+   eco: g_pair\[1\].u_smp_bank.g_256x64.u_macro read slack 0.006 ns, clkbuf_leaf_2209_clk moved from clknet_13_19__f_clk to clknet_12_44_0_clk
+   eco: final worst setup 0.060 ns, worst hold 0.100 ns
+
+The project's own checks on run 20 are given below (``make own-checks``).
+
+==================  ============================================================
+Check               Figure
+==================  ============================================================
+route               0 router violations, setup +0.060 ns, hold +0.100 ns
+decap               91.1% of the free sites (limit 70%)
+spares              2.16% of the standard cell area, farthest cell 115.1 um
+utilization         63.3% of the L (5.505 mm2 with the SRAMs, limit 80%)
+scan shift          8 chains of 4,280 or 4,281 flops, 34,242 in all, pass
+four-state reset    pass
+slot probe          pass at 20, 90, 99 and 400 cycles
+equivalence         RTL to synthesized netlist and synthesized to routed, proved
+==================  ============================================================
