@@ -368,3 +368,56 @@ four-state reset    pass
 slot probe          pass at 20, 90, 99 and 400 cycles
 equivalence         RTL to synthesized netlist and synthesized to routed, proved
 ==================  ============================================================
+
+The whole sign-off run on the filled GDS of run 20 (``signoff run
+signoff/ceq.toml -D build=build/flow13 -j 2 --record``) was read as its checks
+reported. The results below were read before this record was written, and
+routing and the project checks had not yet reported.
+
+============  ==========  ============================================================
+Check         Result      Figure or cause
+============  ==========  ============================================================
+lock          pass        2 of 2
+design        pass        14 of 14
+bench         pass        17 of 17; 3.875 Mcps, 20 cycles of latency, 80% of chips
+                          into the covariance
+coverage      pass        3 of 3
+mutants       pass        26 of 30, control 19 of 20; survivors in ``ceq_solve_vec``
+                          (dot never reset), ``ceq_solve`` (drain count, x_len bit 0),
+                          ``ceq_est`` (discard push) and ``ceq_lane`` (clear of s2_go)
+gatesim       pass        24 of 24, on the synthesized and the routed netlist
+size          pass        2 of 2
+structure     pass        7 of 7
+equiv         pass        6 of 6
+crossings     pass        10 of 10
+rtl           open        A_WEN of both channel banks differs from matching start
+                          states, and 1,988 multiplier registers are undecided; the
+                          project's own proof shows the netlist equal from reset
+placement     pass        3 of 3
+macros        pass        15 of 15
+grid          pass        7 of 7
+antenna       pass        0 violations
+power         pass        5 of 5, 0.342 W
+ir            pass        1.26% on VDD (15.2 mV), 0.97% on VSS (11.6 mV)
+lvs           pass        12 of 12
+drc           fail        front- and back-end rules: 0 markers; density: M4Fil.h and
+                          AFil.g2 (below)
+parasitics    pass        3 of 3
+corners       pass        15 of 15
+electrical    pass        28 of 28
+slack         pass        63 of 63; setup +0.032 ns (channel bank 0's read at the slow
+                          corner), hold +0.087 ns (fast corner)
+clocks        pass        33 of 33
+sdc           pass        31 of 31
+constrained   pass        26 of 26
+exceptions    pass        3 of 3
+============  ==========  ============================================================
+
+One 800 um window, (800, 800) to (1600, 1600) um, holds 24.55% Metal4 against
+the rule's 25% (2,858 um2 short), where run 17's lowest window held 26.1%. The
+Metal4 fill keeps 0.6 um between its shapes, so that the L's global Metal4
+density stays under its 60% maximum, which the 0.42 um spacing broke at 60.6%.
+Closing the window needs a second, finer fill pass in low windows alone, which
+is not yet written. The nine Activ windows that overlap the notch fail as on
+run 17. Both are in ``signoff/pending``. The flow's scaled extraction read setup
+28 ps better than sign-off on run 20 (+0.060 against +0.032 ns).
