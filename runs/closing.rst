@@ -371,8 +371,9 @@ equivalence         RTL to synthesized netlist and synthesized to routed, proved
 
 The whole sign-off run on the filled GDS of run 20 (``signoff run
 signoff/ceq.toml -D build=build/flow13 -j 2 --record``) was read as its checks
-reported. The results below were read before this record was written, and
-routing and the project checks had not yet reported.
+reported. It ended with SIGNOFF FAIL: 27 checks pass, drc fails and rtl is
+open, and the goals pass, 3 of 3. Routing passes as well. Its figures are in
+``runs/signoff.csv``, which the run wrote.
 
 ============  ==========  ============================================================
 Check         Result      Figure or cause
@@ -400,6 +401,7 @@ antenna       pass        0 violations
 power         pass        5 of 5, 0.342 W
 ir            pass        1.26% on VDD (15.2 mV), 0.97% on VSS (11.6 mV)
 lvs           pass        12 of 12
+routing       pass        6 of 6
 drc           fail        front- and back-end rules: 0 markers; density: M4Fil.h and
                           AFil.g2 (below)
 parasitics    pass        3 of 3

@@ -14,14 +14,13 @@ notch blocked, the SRAM strips along the edges with their channels open at both 
 covariance and channel banks.
 
 **The design is not signed off.** A whole sign-off run on the filled GDS of run 20 (commit fa61391, `signoff run
-signoff/ceq.toml -D build=build/flow13 -j 2 --record`) was still running its last checks when this was written.
+signoff/ceq.toml -D build=build/flow13 -j 2 --record`) ended with SIGNOFF FAIL: 27 checks pass, drc fails and rtl is open.
 Lock, design, bench, coverage, mutants, gate-level simulation, size, structure, equivalence, crossings, placement,
 macros, grid, antennas, power, IR drop, LVS, parasitics, corners, electrical, slack in every mode and corner, clocks,
 sdc, constrained and exceptions pass. DRC's front- and back-end rules find no marker; its density rules fail on one
 Metal4 window at 24.55% against 25% and on nine Activ windows that overlap the notch. The rtl check finds the
 channel banks' write enables different from matching start states and leaves 1,988 multiplier registers undecided,
-while the project's own proof shows the netlist equal to the RTL from reset. Routing and the project checks had not
-reported. Every open item is in `signoff/pending` with its figure, and the run is recorded in `runs/closing.rst`,
+while the project's own proof shows the netlist equal to the RTL from reset. Every open item is in `signoff/pending` with its figure, and the run is recorded in `runs/closing.rst`,
 section 12.
 
 ## Targets
