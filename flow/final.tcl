@@ -11,26 +11,36 @@ set_thread_count 8
 # ---------------------------------------------------------------- metal fill
 # Fill goes in after the last routing change. The kit's fill shapes of 5 x 2 um
 # with 1 um of clearance left Metal2 to Metal5 at 13 to 23% in 800 um windows
-# of the routed logic, against the 25% minimum. Those layers take shapes down to
-# the 1 um minimum width, 0.42 to 0.45 um from metal (rule 0.42). Space between
-# fill shapes is set by layer, so that the densest windows reach 25% while the
-# whole L stays under the 60% maximum. TopMetal1 gets none, because its
-# widened straps alone cover about 60% of the L, inside its 25 to 70% range.
+# of the routed logic, against the 25% minimum. Metal2 to Metal4 take squares
+# of up to 5 um where there is room, and strips down to the 1 um minimum width,
+# all at the 0.42 um minimum space to fill and to metal (run 21). Metal5 keeps
+# 1.2 um between fill shapes, because its straps already carry half of the
+# global density. TopMetal1 gets none, because its widened straps alone cover
+# about 60% of the L, inside its 25 to 70% range.
 set fill_rules $build/fill.json
 exec python3 -c {
 import json, sys
 rules = json.load(open(sys.argv[1]))
 del rules["layers"]["TopMetal1"]
-spacing = {"Metal2": (0.45, 0.45), "Metal3": (0.42, 0.42), "Metal4": (0.6, 0.45), "Metal5": (1.2, 0.45)}
-for name, (to_fill, to_metal) in spacing.items():
-    along, across = [5.0, 3.0, 2.0, 1.0], [1.6, 1.2, 1.0, 1.0]
+for name in ("Metal2", "Metal3", "Metal4", "Metal5"):
+    if name == "Metal5":
+        across, along, to_fill, to_metal = [1.6, 1.2, 1.0, 1.0], [5.0, 3.0, 2.0, 1.0], 1.2, 0.45
+    else:
+        across, along = [5.0, 3.0, 2.0, 1.6, 1.2, 1.0, 1.0], [5.0, 5.0, 5.0, 5.0, 3.0, 2.0, 1.0]
+        to_fill, to_metal = 0.42, 0.42
     vertical = name in ("Metal2", "Metal4")
     shape = rules["layers"][name]["non-opc"]
     shape["width"], shape["height"] = (across, along) if vertical else (along, across)
     shape["space_to_fill"], shape["space_to_non_fill"] = to_fill, to_metal
 json.dump(rules, open(sys.argv[2], "w"), indent=2)
 } $platform/fill.json $fill_rules
-density_fill -rules $fill_rules
+
+# The filler ignores routing blockages, so it is kept out of the notch by
+# filling the L as two rectangles. The seam between them is wider than any
+# layer's fill spacing (3 um on TopMetal2).
+set fill_seam 5.0
+density_fill -rules $fill_rules -area [list 0 0 $notch_x $die_height]
+density_fill -rules $fill_rules -area [list [expr {$notch_x + $fill_seam}] 0 $die_width $notch_y]
 global_connect
 
 # ---------------------------------------------------------------- hand-off
