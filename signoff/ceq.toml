@@ -78,7 +78,7 @@ reason    = "next-state logic rebuilt by layout repair, or registers that synthe
 # equiv) shows them equal to the RTL from reset, and the outputs and bank
 # enables that they feed rest on the check's random runs.
 [[retimed]]
-registers = ["u_est.group_fresh*", "u_est.engine_fresh", "u_est.chan_men_q*", "u_out.head_sof*"]
+registers = ["u_est.group_fresh*", "u_est.engine_fresh", "u_est.chan_men_q*", "u_est.chan_wen_q*", "u_out.head_sof*"]
 reason    = "group_fresh is held as its complement in a reset flop, and the check fails it and the registers that it feeds (run 18: seven next states, chp0_sof, chp1_sof and the channel banks' A_MEN and A_WEN); equal from reset by the project's own sequential proof"
 
 # ---------------------------------------------------------------- crossings
