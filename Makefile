@@ -160,7 +160,7 @@ $(BUILD)/9_groute_congestion.png: $(BUILD)/9_groute_congestion.rpt scripts/conge
 congestion: $(BUILD)/9_groute_congestion.png
 
 # ---------------------------------------------------------------- target checks
-.PHONY: check-decap check-spares check-utilization check-route checks
+.PHONY: check-decap check-spares check-utilization check-notch check-route checks
 
 LEF_DIRS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
@@ -173,7 +173,11 @@ check-spares: $(BUILD)/13_final.odb
 check-utilization: $(BUILD)/13_final.odb
 	python3 scripts/check_utilization.py $(BUILD)/final.def $(LEF_DIRS) --settings flow/settings.tcl
 
-checks: check-decap check-spares check-utilization
+# Nothing of ceq in the notch of the GDS, and the boundary drawing the L
+check-notch: $(BUILD)/final.gds
+	python3 scripts/check_notch.py $(BUILD)/final.gds flow/settings.tcl
+
+checks: check-decap check-spares check-utilization check-notch
 
 # Router markers and extracted slack after the ECO stage, against the pending list
 check-route: $(BUILD)/12_eco.odb
