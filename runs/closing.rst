@@ -423,3 +423,107 @@ Closing the window needs a second, finer fill pass in low windows alone, which
 is not yet written. The nine Activ windows that overlap the notch fail as on
 run 17. Both are in ``signoff/pending``. The flow's scaled extraction read setup
 28 ps better than sign-off on run 20 (+0.060 against +0.032 ns).
+
+13 Run 21
+=========
+
+A probe of run 20's GDS found 1.07 million fill shapes in the notch, on
+Metal1 to Metal5 and TopMetal2, which must hold nothing of ``ceq``. The filler
+does not read routing blockages, and it filled the whole bounding box. The
+density rules of run 20 on Metal1 to Metal5 passed only because that fill
+counted over the L. A new own check, ``make check-notch``, counts every shape
+that reaches into the notch and compares the boundary with the L. On run 20's
+GDS it fails:
+
+.. code-block:: text
+
+   check_notch: FAIL 8/22 143863 shapes in the notch, 1434944.7 um2
+   check_notch: FAIL 10/22 255958 shapes in the notch, 1930261.0 um2
+   check_notch: FAIL 30/22 259572 shapes in the notch, 2042478.7 um2
+   check_notch: FAIL 50/22 224013 shapes in the notch, 1771232.3 um2
+   check_notch: FAIL 67/22 161611 shapes in the notch, 1277401.2 um2
+   check_notch: FAIL 134/22 27680 shapes in the notch, 1383827.0 um2
+   check_notch: notch (2085.0, 1390.0) to (4170.0, 2780.0) um, 40 layers read, 6 failures
+
+The fill stage now fills the L as two rectangles with a 5 um seam between
+them. Without the notch, Metal2 and Metal3 fell under the 35% global minimum,
+so the fill shapes were widened and set at the kit's minimum spacing. The
+variants were judged on run 20's ECO database, by the fill area that each
+placed in the L. Metal3 gains little from any of them, because the gaps that
+its routing leaves are mostly narrower than one fill shape and its clearances
+(1.84 um).
+
+=======================================  ======  ======  ======  ======
+Fill variant (share of the L)            Metal2  Metal3  Metal4  Metal5
+=======================================  ======  ======  ======  ======
+run 20's rules, L only                   17.9%   13.4%   22.8%   23.8%
+0.42 um spacing to fill and metal        18.7%   13.4%   24.5%   33.6%
+as above, strips up to 2 um wide         19.3%   13.8%   25.5%   35.9%
+as above, squares up to 5 um (run 21)    20.6%   14.2%   27.9%   38.4%
+as above, 1.4 um strips added            20.6%   14.2%   28.0%   n/a
+as above, 10 um strips added             20.6%   14.2%   28.1%   n/a
+=======================================  ======  ======  ======  ======
+
+Metal5 keeps run 20's rules, since it passes with them. The densities that
+follow were measured on each GDS over the L, drawn metal and fill together.
+
+=========  ================  ================  ================  ===============
+Layer      Run 20, L only    Run 20, as read   Run 21, L only    Run 21, lowest
+                                                                 window in the L
+=========  ================  ================  ================  ===============
+Metal1     40.9%             57.4%             41.1%             36.0%
+Metal2     31.8%             54.0%             35.6%             28.9%
+Metal3     31.6%             55.1%             33.6%             26.2%
+Metal4     36.8%             57.2%             44.3%             28.4%
+Metal5     37.9%             52.6%             39.8%             30.0%
+TopMetal2  47.8%             63.7%             47.7%             n/a
+=========  ================  ================  ================  ===============
+
+"As read" is all material over the area of the L, as the density deck divides
+it. Run 20's Metal4 window at (800, 800) um rises from 24.6% to 28.4%, and no
+window in the L exceeds 61%. Metal3 stays 1.4 points under its 35% global
+minimum, which is now listed as a miss. Closing it needs Metal3 straps or a
+routing change, which was not tried. The deck's window search divides each
+window's material by the whole window, so the windows that overlap the empty
+notch now fail on every metal layer, as the Activ windows did from run 17 on,
+although the same deck reports each of them at 30% or more over the part
+inside the L. They are listed in ``signoff/pending`` by layer.
+
+The GDS still carries the DEF's die area, a rectangle over the bounding box,
+on the boundary layer's second datatype (189/4). The boundary itself (189/0)
+draws the L, but the rectangle should be replaced by the L too at the next
+stream.
+
+The rtl check of runs 18 to 20 failed A_WEN of both channel banks from
+matching start states. ``chan_wen_q[0]`` and ``[1]`` share one next state,
+as ``chan_men_q`` does, and they now stand beside it among the retimed
+registers. An rtl check alone on run 20's netlist, which run 21's equals
+byte for byte, then passed every item but the two pending rows that it had
+closed (``signoff run ... --only rtl``, 50 minutes). The undecided
+multiplier products rest on the random runs, as the check's note says:
+
+.. code-block:: text
+
+   note: not a full proof: 1394 of 109124 compare points rest on 20000 random cycles
+
+The five mutant survivors of run 20 were read against the RTL and the
+specification for a better test. Each change is cleared or overwritten before
+any output can show it, so no test derived from the specification can tell
+the mutant from the design, and none was added. They stay listed as
+survivors.
+
+=====================================  ==============================================
+Survivor                               Why no test reaches it
+=====================================  ==============================================
+``ceq_lane`` clear of s2_go stuck at 1  the engine clear lasts three cycles or more;
+                                       the extra operation writes one accumulator,
+                                       which restarts with its first operation
+``ceq_est`` discard of the push         the FIFO pointers and outstanding counts reset
+                                       in the same cycle; the slot written is
+                                       rewritten before it can be read
+``ceq_solve`` drain count condition     only shortens the drain after an abandon,
+                                       and no slot becomes ready within it
+``ceq_solve`` x_len bit 0 stuck at 0    needs a solution vector of exactly one bit,
+                                       which the exponent choice does not produce
+``ceq_solve_vec`` dot never reset       cleared synchronously before any pass reads it
+=====================================  ==============================================
