@@ -5,9 +5,9 @@
 """Usage: check_notch.py LAYOUT.gds SETTINGS.tcl
 
 Counts the shapes, on every layer and at every level of the hierarchy, that
-reach into the notch (x > notch_x and y > notch_y), and checks that the
-boundary layer draws the L. Exits 1 on any shape in the notch, a boundary that
-is not the L, or a file it cannot read. Runs in KLayout's Python module."""
+reach into the notch (x > notch_x and y > notch_y), boundary shapes included,
+and checks that the boundary layer draws the L. Exits 1 on any shape in the
+notch, a boundary that is not the L, or a file it cannot read. Runs in KLayout's Python module."""
 
 import re
 import sys
@@ -64,12 +64,11 @@ def main():
         shapes = db.RecursiveShapeIterator(layout, top, index, notch, True)
         region = db.Region(shapes) & inside
         count = region.count()
-        if info.layer == BOUNDARY:
-            if count:
-                print(f"check_notch: note  {info.layer}/{info.datatype} boundary shape over the notch "
-                      f"(bounding box {region.bbox().to_dtype(dbu)})")
-            continue
-        if count:
+        if count and info.layer == BOUNDARY:
+            print(f"check_notch: FAIL {info.layer}/{info.datatype} boundary shape over the notch "
+                  f"(bounding box {region.bbox().to_dtype(dbu)})")
+            failures += 1
+        elif count:
             area = region.area() * dbu * dbu
             print(f"check_notch: FAIL {info.layer}/{info.datatype} {count} shapes in the notch, {area:.1f} um2")
             failures += 1

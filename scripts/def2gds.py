@@ -5,7 +5,7 @@
 
 Reads the DEF with the platform's LEF/DEF layer map, puts the layout of every
 standard cell and SRAM in place of its abstract, draws the L outline on the
-boundary layer and writes OUT.gds. Runs in KLayout's Python module.
+boundary layer and the die-area layer and writes OUT.gds. Runs in KLayout's Python module.
 """
 
 import re
@@ -14,6 +14,7 @@ import sys
 import klayout.db as db
 
 BOUNDARY = (189, 0)
+DIE_AREA = (189, 4)
 
 
 def settings_value(path, name):
@@ -108,6 +109,12 @@ def main():
         db.Point(corner_x, corner_y), db.Point(corner_x, h), db.Point(0, h),
     ])
     top.shapes(layout.layer(*BOUNDARY)).insert(outline)
+    # The DEF's die area is the bounding box of the L, since the database's die
+    # is a rectangle with the notch blocked. Its box is drawn again as the L, so
+    # that no boundary shape of ceq claims the notch.
+    die_area = top.shapes(layout.layer(*DIE_AREA))
+    die_area.clear()
+    die_area.insert(outline)
 
     layout.write(out_path)
     print(f"def2gds: wrote {out_path}, top cell {top.name}, {len(used)} cells")
