@@ -527,3 +527,29 @@ Survivor                               Why no test reaches it
                                        which the exponent choice does not produce
 ``ceq_solve_vec`` dot never reset       cleared synchronously before any pass reads it
 =====================================  ==============================================
+
+14 Run 22
+=========
+
+The machine was replaced, so the committed flow rebuilt the design from a
+clean checkout (``make gds views``, 45 minutes on 8 threads). It repeated run
+21 in every figure that the flow reports: 167,728 synthesized cells, a global
+route overflow of 67 tracks, 0 router violations, setup +0.060 ns and hold
++0.100 ns after the ECO, and 5.505 mm2 placed.
+
+The stream now draws the DEF's die area (189/4) as the L, like the boundary
+(189/0), where it had been a rectangle over the bounding box. The notch check
+now fails on any boundary shape over the notch. On run 21's stream of the same
+DEF it fails, and on run 22's it passes:
+
+.. code-block:: text
+
+   check_notch: FAIL 189/4 boundary shape over the notch (bounding box (2085,1390;4170,2780))
+   check_notch: notch (2085.0, 1390.0) to (4170.0, 2780.0) um, 40 layers read, 1 failures
+
+The project's own checks on run 22 (``make checks check-route``): decap in
+91.1% of the free sites, spares 2.16% of the cell area with every standard
+cell within 115.1 um of a group, utilization 63.3% of the L, nothing in the
+notch, 0 router violations. The scan shift, four-state reset, slot probe and
+equivalence checks were not run again on run 22; they ran on run 20's
+netlist, from the same RTL and flow.

@@ -36,12 +36,13 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Bench runs on the RTL | every run passes | 17 of 17 | sign-off run 20 |
 | Bench coverage, lines and branches | 90% | pass, 3 of 3 | sign-off run 20 |
 | Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20 | sign-off run 20 |
-| Utilization over the L | 62% at RTL freeze, 80% limit | 63.3% (5.505 mm2 with the SRAMs) | run 20, `make check-utilization` |
-| Cells | about 108,000 | 167,728 synthesized | run 20 |
-| Router violations | none | 0 | run 20, `make check-route` |
-| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.060 ns setup, +0.100 ns hold | run 20 |
-| Decap in free sites | 70% | 91.1% | run 20, `make check-decap` |
-| Spare cells | 2% of cell area, 150 um reach | 2.16%, 115.1 um | run 20, `make check-spares` |
+| Utilization over the L | 62% at RTL freeze, 80% limit | 63.3% (5.505 mm2 with the SRAMs) | run 22, `make check-utilization` |
+| Cells | about 108,000 | 167,728 synthesized | run 22 |
+| Router violations | none | 0 | run 22, `make check-route` |
+| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.060 ns setup, +0.100 ns hold | run 22 |
+| Decap in free sites | 70% | 91.1% | run 22, `make check-decap` |
+| Spare cells | 2% of cell area, 150 um reach | 2.16%, 115.1 um | run 22, `make check-spares` |
+| Nothing of `ceq` in the notch, boundary and die area drawing the L | no shape | pass: 0 shapes over the notch on 40 layers | run 22, `make check-notch` |
 | Scan shift through all 8 chains | every chain | pass, 8 chains of 4,280 or 4,281 flops | run 20, `make scan-check` |
 | Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 20, `make equiv` |
 | Four-state reset run | no unknown control output | pass | run 20, `make reset-check` |
@@ -71,13 +72,12 @@ sign-off command's lock, design, bench, coverage and mutant checks. It then synt
 through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
 DEF, clock trees, spares, global and detailed routing and the ECO stage, fails on a router violation or negative slack
 that `signoff/pending` does not list (`scripts/check_route.py`), fills the metal and proves the last netlist equal to
-the RTL. It also runs the slot probe at four word spacings (`make probe-sweep`). It passed at commit b509519 in 44
-minutes.
+the RTL. It also runs the slot probe at four word spacings (`make probe-sweep`). It last passed at commit bfe1728 in
+50 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS and the hand-off views, runs the project's
-own checks (`make own-checks`: decap, spares, utilization, route, scan shift, four-state reset, the slot probe and
-equivalence) and
-then the whole sign-off run. Other targets: `make bench`, `make all` (synthesis to placement), the single stages
+own checks (`make own-checks`: decap, spares, utilization, the notch and boundary of the GDS, route, scan shift,
+four-state reset, the slot probe and equivalence) and then the whole sign-off run. Other targets: `make bench`, `make all` (synthesis to placement), the single stages
 `synth floorplan macros pins pdn scan place cts spares groute decap route eco final gds views`, and `make congestion`
 for a map of the global-route overflow.
 
