@@ -553,3 +553,51 @@ cell within 115.1 um of a group, utilization 63.3% of the L, nothing in the
 notch, 0 router violations. The scan shift, four-state reset, slot probe and
 equivalence checks were not run again on run 22; they ran on run 20's
 netlist, from the same RTL and flow.
+
+The whole sign-off run on run 22's filled GDS (``signoff run
+signoff/ceq.toml -j 2 --record --out build/signoff/whole22``) started at
+19:41. The table gives what it had reported when this record was written,
+4 h 35 min in; the seconds are from its start.
+
+============  ==========  ============================================================
+Check         Result      Figure
+============  ==========  ============================================================
+lock          pass        2 of 2
+design        pass        14 of 14
+size          pass        2 of 2
+structure     pass        7 of 7
+equiv         pass        6 of 6 (815 s)
+antenna       pass        1 of 1
+placement     pass        3 of 3
+lvs           pass        12 of 12 (4,700 s)
+coverage      pass        3 of 3
+drc           open        3 of 10; front, back and wells: 0 markers; density: the 7
+                          pending rows, no other (13,160 s)
+crossings     pass        10 of 10
+grid          pass        7 of 7
+power         pass        5 of 5
+bench         pass        17 of 17
+electrical    pass        28 of 28
+parasitics    pass        3 of 3
+corners       pass        15 of 15
+slack         pass        63 of 63
+ir            pass        1.26% on VDD (15.2 mV), 0.97% on VSS (11.6 mV)
+macros        pass        15 of 15
+============  ==========  ============================================================
+
+The rtl, mutants, gatesim, clocks, sdc, constrained, exceptions and routing
+checks had not reported. The density deck, with the L on the boundary layer,
+read these figures over the L (8,694,450 um2):
+
+.. code-block:: text
+
+   M3.j     1 marker   Metal3 33.593% of the L, limit 35.000% (min), gap 122,336 um2
+   AFil.g2  9 windows  28.2 to 41.0% over the part inside the L
+   M1Fil.h  9 windows  36.0 to 41.9%
+   M2Fil.h 10 windows  32.8 to 48.0%
+   M3Fil.h 13 windows  30.0 to 50.5%
+   M4Fil.h  8 windows  39.3 to 60.7%
+   M5Fil.h  7 windows  36.8 to 54.4%
+
+Each window that fails overlaps the notch, and each is within the range that
+``signoff/pending`` gives, as section 13 predicted from run 21's GDS.

@@ -9,19 +9,21 @@ chip's TAP. The specification is `doc/spec.rst`, the ports and registers are in 
 
 ![Routed layout of ceq, run 18](doc/images/ceq_routed.png)
 
-Routed layout of run 20 (commit fa61391, `make picture-routed`): the L outline of 4,170 x 2,780 um with the northeast
+Routed layout of run 20 (commit fa61391, `make picture-routed`; runs 21 and 22 route the same): the L outline of 4,170 x 2,780 um with the northeast
 notch blocked, the SRAM strips along the edges with their channels open at both ends, and the east stack of
 covariance and channel banks.
 
-**The design is not signed off.** A whole sign-off run on the filled GDS of run 20 (commit fa61391, `signoff run
-signoff/ceq.toml -D build=build/flow13 -j 2 --record`) ended with SIGNOFF FAIL: 27 checks pass, drc fails and rtl is open.
-Lock, design, bench, coverage, mutants, gate-level simulation, size, structure, equivalence, crossings, placement,
-macros, grid, antennas, power, IR drop, LVS, parasitics, corners, electrical, slack in every mode and corner, clocks,
-sdc, constrained and exceptions pass. DRC's front- and back-end rules find no marker; its density rules fail on one
-Metal4 window at 24.55% against 25% and on nine Activ windows that overlap the notch. The rtl check finds the
-channel banks' write enables different from matching start states and leaves 1,988 multiplier registers undecided,
-while the project's own proof shows the netlist equal to the RTL from reset. Every open item is in `signoff/pending` with its figure, and the run is recorded in `runs/closing.rst`,
-section 12.
+**The design is not signed off.** The whole sign-off run on the filled GDS of run 22 (commit 4152b25, the committed
+flow rebuilt from a clean checkout; `signoff run signoff/ceq.toml -j 2 --record --out build/signoff/whole22`) had,
+when these records were written 4 h 40 min in, passed lock, design, size, structure, equivalence, antennas,
+placement, LVS, coverage, crossings, grid, power, bench, electrical, parasitics, corners, slack in every mode and
+corner, IR drop and macros, with drc open: its front- and back-end rules find no marker, and its density rules fail
+only as `signoff/pending` lists them. Metal3 holds 33.59% of the L against the 35% global minimum, and 56 windows of
+800 um on Activ and Metal1 to Metal5 that overlap the empty notch fail because the deck divides by the whole window,
+while over the part inside the L each holds 28.2% or more against 25%. The rtl, mutants, gate-level simulation,
+clocks, sdc, constrained, exceptions and routing checks of that run had not ended; on run 21's netlist, which run 22
+repeats, the rtl check alone passed, and the others passed in run 20's whole run. The runs are recorded in
+`runs/closing.rst`, sections 12 to 14.
 
 ## Targets
 
@@ -33,8 +35,8 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, sign-off run 20 |
 | Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off run 20 |
 | Solver start slot at word spacings of 20 to 1,000 cycles | slot s + 1, no false `SOLVE_LATE` | pass at 20, 90, 99 and 400 cycles, and 40 to 1,000 in `runs/closing.rst` | `make probe-sweep`, commit 29d6c56 on |
-| Bench runs on the RTL | every run passes | 17 of 17 | sign-off run 20 |
-| Bench coverage, lines and branches | 90% | pass, 3 of 3 | sign-off run 20 |
+| Bench runs on the RTL | every run passes | 17 of 17 | sign-off run 22 |
+| Bench coverage, lines and branches | 90% | pass, 3 of 3 | sign-off run 22 |
 | Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20 | sign-off run 20 |
 | Utilization over the L | 62% at RTL freeze, 80% limit | 63.3% (5.505 mm2 with the SRAMs) | run 22, `make check-utilization` |
 | Cells | about 108,000 | 167,728 synthesized | run 22 |
@@ -46,15 +48,15 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Scan shift through all 8 chains | every chain | pass, 8 chains of 4,280 or 4,281 flops | run 20, `make scan-check` |
 | Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 20, `make equiv` |
 | Four-state reset run | no unknown control output | pass | run 20, `make reset-check` |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63: setup +0.032 ns, hold +0.087 ns | sign-off run 20 |
-| Slew, capacitance, fanout and port buffers (sign-off) | clean | pass, 28 of 28 | sign-off run 20 |
-| Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off run 20 |
-| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off run 20 |
-| Static IR drop at peak workload | 1.6% | 1.26% VDD (15.2 mV), 0.97% VSS (11.6 mV), at 0.342 W | sign-off run 20 |
-| LVS | clean | pass, 12 of 12 | sign-off run 20 |
-| DRC | clean | front- and back-end rules: 0 markers; density: one Metal4 window at 24.55% and nine Activ windows over the notch, both pending | sign-off run 20 |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63 in run 22; run 20 read setup +0.032 ns, hold +0.087 ns | sign-off runs 22 and 20 |
+| Slew, capacitance, fanout and port buffers (sign-off) | clean | pass, 28 of 28 | sign-off run 22 |
+| Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off run 22 |
+| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off run 22 |
+| Static IR drop at peak workload | 1.6% | 1.26% VDD (15.2 mV), 0.97% VSS (11.6 mV) | sign-off run 22 |
+| LVS | clean | pass, 12 of 12 | sign-off run 22 |
+| DRC | clean | front- and back-end rules and wells: 0 markers; density: Metal3 at 33.59% of the L against 35% (M3.j), and 56 windows over the notch on Activ and Metal1 to Metal5, 28.2% or more inside the L; all pending | sign-off run 22 |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 20, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | open: A_WEN of both channel banks differs, 1,988 multiplier registers undecided (pending) | sign-off run 20 |
+| RTL against the routed netlist (sign-off) | match | pass; 1,394 of 109,124 compare points rest on 20,000 random cycles (the check's note) | `signoff run ... --only rtl` on run 21's netlist |
 | Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 20 |
 
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
