@@ -104,7 +104,7 @@ $(BUILD)/eco.stamp: $(BUILD)/11_route.odb FORCE
 	$(call stamp,$(BUILD)/11_route.def flow/eco.tcl $(LATE) $(SDC))
 
 $(BUILD)/final.stamp: $(BUILD)/12_eco.odb FORCE
-	$(call stamp,$(BUILD)/12_eco.def flow/final.tcl $(LATE))
+	$(call stamp,$(BUILD)/12_eco.def flow/final.tcl scripts/fill_gaps.py $(LATE))
 
 $(BUILD)/7_cts.odb: $(BUILD)/cts.stamp
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)

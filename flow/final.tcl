@@ -41,6 +41,29 @@ json.dump(rules, open(sys.argv[2], "w"), indent=2)
 set fill_seam 5.0
 density_fill -rules $fill_rules -area [list 0 0 $notch_x $die_height]
 density_fill -rules $fill_rules -area [list [expr {$notch_x + $fill_seam}] 0 $die_width $notch_y]
+
+# The grid filler leaves Metal3 at 33.6% of the L against the 35% global
+# minimum (rule M3.j, run 22): its fixed shapes do not fit the gaps between
+# the routed wires. scripts/fill_gaps.py cuts fill pieces from those gaps
+# themselves, at the same widths and spacings, and they are added here.
+write_def $build/13_grid_fill.def
+exec python3 scripts/fill_gaps.py $build/13_grid_fill.def $platform flow/settings.tcl Metal3 \
+    $build/13_gap_fill_Metal3.txt >@ stdout 2>@ stderr
+set block [ord::get_db_block]
+set gap_layer [[ord::get_db_tech] findLayer Metal3]
+set gap_file [open $build/13_gap_fill_Metal3.txt]
+set gap_count 0
+while {[gets $gap_file line] >= 0} {
+    lassign $line x1 y1 x2 y2
+    odb::dbFill_create $block 0 0 $gap_layer $x1 $y1 $x2 $y2
+    incr gap_count
+}
+close $gap_file
+if {$gap_count == 0} {
+    error "final: no gap fill on Metal3"
+}
+puts "final: $gap_count gap fill rectangles on Metal3"
+file delete $build/13_grid_fill.def
 global_connect
 
 # ---------------------------------------------------------------- hand-off
