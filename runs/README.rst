@@ -42,6 +42,7 @@ Run  Stage reached                 Die (um)    Cells     WNS (ns)  TNS (ns)  Hol
 20   GDS, SRAM clocks in the ECO   4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
 21   GDS, fill out of the notch    4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
 22   GDS, die area as the L        4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
+23   GDS, Metal3 gap fill          4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
 ===  ============================  ==========  ========  ========  ========  =========  ========  ===========  ===============
 
 Run 1's slack is the synthesis estimate with ideal wires, before any repair.
@@ -59,9 +60,11 @@ is at commit b291f0e and run 18 at commit 266241c. Run 19 is the RTL of commit
 overwritten by run 20's ECO. Run 20 is at commit fa61391. Run 21
 is run 20's ECO database with the fill stage of commit f8c5231, which keeps fill
 out of the notch. Run 22 is commit 4152b25 rebuilt from a clean checkout, which
-repeated run 21's figures and streams the die area as the L; it is what the
-committed flow builds, and it had the whole sign-off run of record closing,
-section 14.
+repeated run 21's figures and streams the die area as the L; it had the whole
+sign-off runs of record closing, sections 14 and 15. Run 23 is run 22's ECO
+database with the final stage of commit 80934c1, which adds Metal3 fill in the
+gaps that the grid filler leaves (record closing, section 16); its netlist is
+run 22's byte for byte, and it is what the committed flow builds.
 
 The early sign-off on run 6's placed DEF (commit a26146e, ``make ci`` from an
 empty home) passed sdc 31/31, constrained 26/26 and exceptions 3/3 in every

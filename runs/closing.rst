@@ -601,3 +601,131 @@ read these figures over the L (8,694,450 um2):
 
 Each window that fails overlaps the notch, and each is within the range that
 ``signoff/pending`` gives, as section 13 predicted from run 21's GDS.
+
+15 Run 22's whole sign-off run, again
+=====================================
+
+The whole run of section 14 was stopped at 4 h 40 min by the end of a
+session. It was started again on the same filled GDS, DEF and netlist, at
+three cores (``signoff run signoff/ceq.toml -j 3 --record --out
+build/signoff/whole23``; the folder's name is the order of the sign-off run,
+the layout is run 22). Memory peaked at 45.9 GB of 48, with the sign-off
+command's own process at 25 GB and two KLayout runs beside it. The seconds
+below are from its start.
+
+============  ==========  ============================================================
+Check         Result      Figure
+============  ==========  ============================================================
+lock          pass        2 of 2
+design        pass        14 of 14
+size          pass        2 of 2
+structure     pass        7 of 7
+equiv         pass        6 of 6 (1,082 s)
+placement     pass        3 of 3
+antenna       pass        1 of 1
+grid          pass        7 of 7
+bench         pass        17 of 17
+crossings     pass        10 of 10
+lvs           pass        12 of 12 (7,737 s)
+coverage      pass        3 of 3
+power         pass        5 of 5
+macros        pass        15 of 15
+gatesim       pass        24 of 24, on the synthesized and the routed netlist
+parasitics    pass        3 of 3
+electrical    pass        28 of 28
+corners       pass        15 of 15
+slack         pass        63 of 63
+ir            pass        2 of 2
+drc           open        3 of 10; front, back and wells: 0 markers; density: the 7
+                          pending rows, no other (10,687 s)
+mutants       pass        2 of 2; survivors 2, 5, 23 and 32 of all modules and 104 of
+                          control, the five of section 13
+rtl           error       0 of 1 (14,133 s): the random cycles changed none of the
+                          567 registers behind ``[[retimed]]``
+exceptions    pass        3 of 3
+constrained   pass        26 of 26
+clocks        pass        33 of 33
+sdc           pass        31 of 31
+routing       running     see below
+============  ==========  ============================================================
+
+The rtl check ended in an error, which is no pass:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 14133 s
+           error run: nothing behind [[retimed]] changed in the random cycles
+           (g_pair[1].g_lane[0].u_lane.ctl_q[11], ... and 564 more); check the
+           design's clocks and each reset's level
+
+Its proof part had ended without a counterexample (an empty list of cases);
+the error is in the random cycles that stand behind the registers listed as
+retimed. On run 20's netlist, which run 22's equals byte for byte, the same
+check passed on the machine before this one, with 1,394 of 109,124 compare
+points resting on 20,000 random cycles (section 13). The clocks and reset
+levels that ``design.json`` gives have not changed since. The cause was not
+found; ``signoff/pending`` lists the item, and the check was run again alone
+(below).
+
+The routing check re-reads the routed nets and runs the router's own rule
+check in strips, at more than one tile size. At the first size it reported 1,448
+markers over five strips (Metal Spacing and Min Width, each naming a single
+net). Four of them were read against run 22's GDS: in each, the marker box
+lies wholly inside metal of that one net (a wire and its via pad, or a wire
+and the Metal1 of the cell pin that it lands on), so no gap or narrow part is
+drawn there. The router's own check after routing and after the ECO reported
+0 violations on the same database, and the drc check found no front- or
+back-end marker in the GDS.
+
+16 Run 23: Metal3 fill from the gaps
+====================================
+
+Metal3 held 33.59% of the L in runs 21 and 22, against the 35% global minimum
+of rule M3.j. A map of run 22's GDS in 100 um tiles showed where: over the
+standard-cell rows Metal3 read 23 to 26%, of which the fill was 0 to 5%, while
+the SRAMs hold about 40% of their area in Metal3. The router leaves runs of
+free tracks between its wires that are wide enough for fill (1 um wide and
+0.42 um clear on each side) but that the grid filler's fixed shapes and pitch
+do not fit. Measured on run 22's filled GDS, the L outside the SRAMs held
+2.60 mm2 at 0.42 um or more from Metal3 routing, and 2.13 mm2 of it at least
+1 um wide, against 1.23 mm2 of fill (a KLayout measurement of the GDS, not
+part of the flow).
+
+The final stage now writes the grid-filled DEF, and ``scripts/fill_gaps.py``
+takes every part of the L that keeps 0.42 um to metal, to fill and to the
+SRAMs, opens it to the 1 um minimum width, cuts it on 5 um squares 0.42 um
+apart (the maximum fill width and the fill space of the layout rules,
+section 5.18), and cuts back to its largest rectangle any piece that narrows
+below 1 um or comes within 0.42 um of another across a diagonal. The script
+fails if any width or space fault is left; with the cut-back step removed it
+fails on run 22's DEF:
+
+.. code-block:: text
+
+   fill_gaps: 619 width or space faults left in the pieces
+
+The stage adds the pieces to the database as fill, so the DEF and the GDS
+hold the same shapes. On run 22's ECO database (build folder flow24, the
+committed final stage of commit 80934c1):
+
+.. code-block:: text
+
+   fill_gaps: Metal3 568 pieces cut back, 315 dropped; 61541 rectangles, 0.1691 mm2 added
+   Metal3 over the L (GDS shapes, 30/0, 30/2, 30/22): 33.593% -> 35.538%
+   check_notch: PASS (0 shapes over the notch on 40 layers)
+
+The netlist is byte for byte run 22's. ``signoff run ... --only
+slack,electrical`` on this layout passed 63 of 63 slack items and 28 of 28
+electrical items, with setup +0.032 ns and hold +0.087 ns, the figures of run
+20's whole run. The sign-off's drc check has not run on it, so M3.j stays in
+``signoff/pending`` with both figures until it has.
+
+``make gds views`` then rebuilt the final stage, the stream and the views in
+the default build folder, and wrote the same DEF byte for byte. The project's
+own checks on run 23 (``make checks check-route``): decap in 91.1% of the free
+sites, spares 2.16% of the cell area with every standard cell within 115.1 um
+of a group, utilization 63.3% of the L, nothing in the notch on 40 layers, 0
+router violations. On its netlist, which is run 22's, the scan shift through
+all 8 chains (4,280 or 4,281 flops, hclk in phase, 8 ns late and 8 ns early),
+the four-state reset run, the slot probe at 20, 90, 99 and 400 cycles and
+both equivalence proofs (RTL to synthesized, synthesized to routed) passed.

@@ -7,23 +7,27 @@ pilot, and solves for new weights by conjugate gradients every slot. Equalized c
 the HS-DSCH despreader. The block holds 21 SRAMs and has AHB-Lite registers and a memory BIST user register on the
 chip's TAP. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout of ceq, run 18](doc/images/ceq_routed.png)
+![Routed layout of ceq, run 20](doc/images/ceq_routed.png)
 
-Routed layout of run 20 (commit fa61391, `make picture-routed`; runs 21 and 22 route the same): the L outline of 4,170 x 2,780 um with the northeast
+Routed layout of run 20 (commit fa61391, `make picture-routed`; runs 21 to 23 route the same): the L outline of 4,170 x 2,780 um with the northeast
 notch blocked, the SRAM strips along the edges with their channels open at both ends, and the east stack of
 covariance and channel banks.
 
 **The design is not signed off.** The whole sign-off run on the filled GDS of run 22 (commit 4152b25, the committed
-flow rebuilt from a clean checkout; `signoff run signoff/ceq.toml -j 2 --record --out build/signoff/whole22`) had,
-when these records were written 4 h 40 min in, passed lock, design, size, structure, equivalence, antennas,
-placement, LVS, coverage, crossings, grid, power, bench, electrical, parasitics, corners, slack in every mode and
-corner, IR drop and macros, with drc open: its front- and back-end rules find no marker, and its density rules fail
-only as `signoff/pending` lists them. Metal3 holds 33.59% of the L against the 35% global minimum, and 56 windows of
-800 um on Activ and Metal1 to Metal5 that overlap the empty notch fail because the deck divides by the whole window,
-while over the part inside the L each holds 28.2% or more against 25%. The rtl, mutants, gate-level simulation,
-clocks, sdc, constrained, exceptions and routing checks of that run had not ended; on run 21's netlist, which run 22
-repeats, the rtl check alone passed, and the others passed in run 20's whole run. The runs are recorded in
-`runs/closing.rst`, sections 12 to 14.
+flow rebuilt from a clean checkout; `signoff run signoff/ceq.toml -j 3 --record --out build/signoff/whole23`) passed
+lock, design, size, structure, equivalence, placement, antennas, grid, bench, crossings, LVS, coverage, power,
+macros, gate-level simulation, parasitics, electrical, corners, slack in every mode and corner, IR drop, mutants,
+exceptions, constrained, clocks and sdc. Three checks are not closed. drc is open: its front- and back-end rules find
+no marker, and its density rules fail only as `signoff/pending` lists them: Metal3 holds 33.59% of the L against the
+35% global minimum, and 56 windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch fail because
+the deck divides by the whole window, while over the part inside the L each holds 28.2% or more against 25%. The rtl
+check ended in an error: its random cycles changed none of the 567 registers listed as retimed, where the same check
+had passed on the same netlist on the machine before. The routing check had not ended when these records were written; at its first tile size it marked 1,448
+places, and the four of them that were read each lie inside the metal of a single net (`runs/closing.rst`, section
+15). Run 23 (commit 80934c1) adds
+Metal3 fill in the gaps that the grid filler leaves and reaches 35.54% of the L by the GDS's shapes, with slack 63 of
+63 still met; the sign-off's drc check has not yet run on it. The runs are recorded in `runs/closing.rst`, sections
+14 to 16.
 
 ## Targets
 
@@ -37,27 +41,28 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Solver start slot at word spacings of 20 to 1,000 cycles | slot s + 1, no false `SOLVE_LATE` | pass at 20, 90, 99 and 400 cycles, and 40 to 1,000 in `runs/closing.rst` | `make probe-sweep`, commit 29d6c56 on |
 | Bench runs on the RTL | every run passes | 17 of 17 | sign-off run 22 |
 | Bench coverage, lines and branches | 90% | pass, 3 of 3 | sign-off run 22 |
-| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20 | sign-off run 20 |
-| Utilization over the L | 62% at RTL freeze, 80% limit | 63.3% (5.505 mm2 with the SRAMs) | run 22, `make check-utilization` |
-| Cells | about 108,000 | 167,728 synthesized | run 22 |
-| Router violations | none | 0 | run 22, `make check-route` |
-| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.060 ns setup, +0.100 ns hold | run 22 |
-| Decap in free sites | 70% | 91.1% | run 22, `make check-decap` |
-| Spare cells | 2% of cell area, 150 um reach | 2.16%, 115.1 um | run 22, `make check-spares` |
-| Nothing of `ceq` in the notch, boundary and die area drawing the L | no shape | pass: 0 shapes over the notch on 40 layers | run 22, `make check-notch` |
-| Scan shift through all 8 chains | every chain | pass, 8 chains of 4,280 or 4,281 flops | run 20, `make scan-check` |
-| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 20, `make equiv` |
-| Four-state reset run | no unknown control output | pass | run 20, `make reset-check` |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63 in run 22; run 20 read setup +0.032 ns, hold +0.087 ns | sign-off runs 22 and 20 |
+| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20; the same five survivors | sign-off runs 20 and 22 |
+| Utilization over the L | 62% at RTL freeze, 80% limit | 63.3% (5.505 mm2 with the SRAMs) | runs 22 and 23, `make check-utilization` |
+| Cells | about 108,000 | 167,728 synthesized | runs 22 and 23 |
+| Router violations | none | 0 | runs 22 and 23, `make check-route` |
+| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.060 ns setup, +0.100 ns hold | runs 22 and 23 |
+| Decap in free sites | 70% | 91.1% | runs 22 and 23, `make check-decap` |
+| Spare cells | 2% of cell area, 150 um reach | 2.16%, 115.1 um | runs 22 and 23, `make check-spares` |
+| Nothing of `ceq` in the notch, boundary and die area drawing the L | no shape | pass: 0 shapes over the notch on 40 layers | runs 22 and 23, `make check-notch` |
+| Scan shift through all 8 chains | every chain | pass, 8 chains of 4,280 or 4,281 flops | runs 22 and 23 (one netlist), `make scan-check` |
+| Equivalence, last netlist to RTL | proved | proved in two chained proofs | runs 22 and 23 (one netlist), `make equiv` |
+| Four-state reset run | no unknown control output | pass | runs 22 and 23, `make reset-check` |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63 in run 22; run 23 read setup +0.032 ns, hold +0.087 ns | sign-off run 22, `--only slack,electrical` on run 23 |
 | Slew, capacitance, fanout and port buffers (sign-off) | clean | pass, 28 of 28 | sign-off run 22 |
 | Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off run 22 |
 | Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off run 22 |
 | Static IR drop at peak workload | 1.6% | 1.26% VDD (15.2 mV), 0.97% VSS (11.6 mV) | sign-off run 22 |
 | LVS | clean | pass, 12 of 12 | sign-off run 22 |
 | DRC | clean | front- and back-end rules and wells: 0 markers; density: Metal3 at 33.59% of the L against 35% (M3.j), and 56 windows over the notch on Activ and Metal1 to Metal5, 28.2% or more inside the L; all pending | sign-off run 22 |
-| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 20, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | pass; 1,394 of 109,124 compare points rest on 20,000 random cycles (the check's note) | `signoff run ... --only rtl` on run 21's netlist |
-| Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 20 |
+| Global Metal3 density (M3.j) | 35% or more | 33.59% in run 22 (drc); 35.54% in run 23 by the GDS's shapes, not yet through drc | sign-off run 22; run 23, `runs/closing.rst` section 16 |
+| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 22, gatesim 24 of 24 |
+| RTL against the routed netlist (sign-off) | match | error in run 22's whole run: the random cycles changed none of the 567 retimed registers; the check run alone on run 23 had not ended when these records were written; on the machine before, pass with 1,394 of 109,124 compare points on 20,000 random cycles | sign-off run 22; `--only rtl` on runs 23 and 21 |
+| Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 22 |
 
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
 of each. The RTL was first frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2
@@ -74,8 +79,8 @@ sign-off command's lock, design, bench, coverage and mutant checks. It then synt
 through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
 DEF, clock trees, spares, global and detailed routing and the ECO stage, fails on a router violation or negative slack
 that `signoff/pending` does not list (`scripts/check_route.py`), fills the metal and proves the last netlist equal to
-the RTL. It also runs the slot probe at four word spacings (`make probe-sweep`). It last passed at commit bfe1728 in
-50 minutes.
+the RTL. It also runs the slot probe at four word spacings (`make probe-sweep`). It last passed at commit d9eaef2 in
+73 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS and the hand-off views, runs the project's
 own checks (`make own-checks`: decap, spares, utilization, the notch and boundary of the GDS, route, scan shift,
