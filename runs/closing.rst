@@ -664,8 +664,10 @@ retimed. On run 20's netlist, which run 22's equals byte for byte, the same
 check passed on the machine before this one, with 1,394 of 109,124 compare
 points resting on 20,000 random cycles (section 13). The clocks and reset
 levels that ``design.json`` gives have not changed since. The cause was not
-found; ``signoff/pending`` lists the item, and the check was run again alone
-(below).
+found, and ``signoff/pending`` lists the item. A run of the check alone on
+run 23 (``--only rtl``, same netlist) was stopped by hand after 20 minutes,
+when the machine had 3 GB of its 48 left beside the whole run's routing check
+and the whole run would have been the one to lose; it has not been repeated.
 
 The routing check re-reads the routed nets and runs the router's own rule
 check in strips, at more than one tile size. At the first size it reported 1,448

@@ -61,7 +61,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | DRC | clean | front- and back-end rules and wells: 0 markers; density: Metal3 at 33.59% of the L against 35% (M3.j), and 56 windows over the notch on Activ and Metal1 to Metal5, 28.2% or more inside the L; all pending | sign-off run 22 |
 | Global Metal3 density (M3.j) | 35% or more | 33.59% in run 22 (drc); 35.54% in run 23 by the GDS's shapes, not yet through drc | sign-off run 22; run 23, `runs/closing.rst` section 16 |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 22, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | error in run 22's whole run: the random cycles changed none of the 567 retimed registers; the check run alone on run 23 had not ended when these records were written; on the machine before, pass with 1,394 of 109,124 compare points on 20,000 random cycles | sign-off run 22; `--only rtl` on runs 23 and 21 |
+| RTL against the routed netlist (sign-off) | match | error in run 22's whole run: the random cycles changed none of the 567 retimed registers; a run of the check alone on run 23 was stopped after 20 minutes, when memory ran short beside the whole run, and has not been repeated; on the machine before, pass with 1,394 of 109,124 compare points on 20,000 random cycles | sign-off run 22; `--only rtl` on run 21 |
 | Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 22 |
 
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
