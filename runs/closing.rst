@@ -672,8 +672,9 @@ and the whole run would have been the one to lose; it has not been repeated.
 The routing check re-reads the routed nets and runs the router's own rule
 check in strips, at more than one tile size. At the first size it reported 1,448
 markers over five strips (Metal Spacing and Min Width, each naming a single
-net), at the second 1,044, and a third size had started when these records
-were written, 5 h 48 min in. Four of them were read against run 22's GDS: in each, the marker box
+net), at the second 1,044, and a third size had started when the whole run
+was stopped at the end of the session, 5 h 55 min in, so it gave no verdict
+and wrote no figures to ``runs/signoff.csv``. Four of them were read against run 22's GDS: in each, the marker box
 lies wholly inside metal of that one net (a wire and its via pad, or a wire
 and the Metal1 of the cell pin that it lands on), so no gap or narrow part is
 drawn there. The router's own check after routing and after the ECO reported

@@ -22,7 +22,7 @@ no marker, and its density rules fail only as `signoff/pending` lists them: Meta
 35% global minimum, and 56 windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch fail because
 the deck divides by the whole window, while over the part inside the L each holds 28.2% or more against 25%. The rtl
 check ended in an error: its random cycles changed none of the 567 registers listed as retimed, where the same check
-had passed on the same netlist on the machine before. The routing check had not ended when these records were written; at its first two tile sizes it marked 1,448
+had passed on the same netlist on the machine before. The routing check had not ended when the run was stopped at the end of the session, so the run gave no verdict; at its first two tile sizes it marked 1,448
 and 1,044 places, and the four of them that were read each lie inside the metal of a single net (`runs/closing.rst`, section
 15). Run 23 (commit 80934c1) adds
 Metal3 fill in the gaps that the grid filler leaves and reaches 35.54% of the L by the GDS's shapes, with slack 63 of
