@@ -47,3 +47,32 @@ probe-sweep: $(PROBE_BINARY)
 	  grep '^PROBE' $(PROBE_DIR)/logs/gap$$gap.log || echo "PROBE FAIL: gap $$gap, no verdict"; \
 	  grep -q '^PROBE PASS' $(PROBE_DIR)/logs/gap$$gap.log || failed=1; \
 	done; exit $$failed
+
+# ---------------------------------------------------------------- random ports
+# tests/random_ports_tb.sv over RANDOM_SEEDS seeds: how often random port
+# traffic moves a sample of the registers listed as retimed. Each seed must
+# print its RANDOM line; the last line counts the seeds that moved lane 0's
+# control register.
+RANDOM_DIR    ?= build/probe_random
+RANDOM_SEEDS  ?= 64
+RANDOM_BINARY := $(RANDOM_DIR)/obj/Vrandom_ports_tb
+
+$(RANDOM_BINARY): $(PROBE_RTL) tests/random_ports_tb.sv $(PROBE_CELLS)
+	mkdir -p $(RANDOM_DIR)
+	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module random_ports_tb --timescale 1ns/1ps -j $(PROBE_THREADS) \
+	  --Mdir $(RANDOM_DIR)/obj -o Vrandom_ports_tb \
+	  $(PROBE_RTL) $(PROBE_MACROS) $(PROBE_CELLS) tests/random_ports_tb.sv > $(RANDOM_DIR)/build.log 2>&1 \
+	  || (tail -40 $(RANDOM_DIR)/build.log; exit 1)
+
+.PHONY: probe-random
+probe-random: $(RANDOM_BINARY)
+	mkdir -p $(RANDOM_DIR)/logs
+	@failed=0; for seed in $$(seq 1 $(RANDOM_SEEDS)); do \
+	  $(RANDOM_BINARY) +seed=$$seed +verilator+seed+$$seed +verilator+error+limit+1000000000 \
+	    > $(RANDOM_DIR)/logs/seed$$seed.log 2>&1; \
+	  grep -q '^RANDOM seed' $(RANDOM_DIR)/logs/seed$$seed.log || { echo "RANDOM FAIL: seed $$seed, no count line"; failed=1; }; \
+	done; \
+	cat $(RANDOM_DIR)/logs/seed*.log | grep '^RANDOM seed' | sort -k3 -n > $(RANDOM_DIR)/counts.txt; \
+	moved=$$(awk '{ for (i = 1; i <= NF; i++) if ($$i == "ctl_q") { v = $$(i + 1); sub(",", "", v); if (v + 0 > 0) n++ } } END { print n + 0 }' $(RANDOM_DIR)/counts.txt); \
+	echo "RANDOM $$moved of $(RANDOM_SEEDS) seeds moved lane 0's ctl_q"; exit $$failed
