@@ -160,7 +160,7 @@ $(BUILD)/9_groute_congestion.png: $(BUILD)/9_groute_congestion.rpt scripts/conge
 congestion: $(BUILD)/9_groute_congestion.png
 
 # ---------------------------------------------------------------- target checks
-.PHONY: check-decap check-spares check-utilization check-notch check-route checks
+.PHONY: check-decap check-spares check-utilization check-notch check-density check-route checks
 
 LEF_DIRS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
@@ -177,7 +177,11 @@ check-utilization: $(BUILD)/13_final.odb
 check-notch: $(BUILD)/final.gds
 	python3 scripts/check_notch.py $(BUILD)/final.gds flow/settings.tcl
 
-checks: check-decap check-spares check-utilization check-notch
+# Window density of Activ and Metal1 to Metal5 over the part of each window inside the L
+check-density: $(BUILD)/final.gds
+	python3 scripts/check_density.py $(BUILD)/final.gds
+
+checks: check-decap check-spares check-utilization check-notch check-density
 
 # Router markers and extracted slack after the ECO stage, against the pending list
 check-route: $(BUILD)/12_eco.odb
