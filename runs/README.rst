@@ -64,7 +64,8 @@ repeated run 21's figures and streams the die area as the L; it had the whole
 sign-off runs of record closing, sections 14 and 15. Run 23 is run 22's ECO
 database with the final stage of commit 80934c1, which adds Metal3 fill in the
 gaps that the grid filler leaves (record closing, section 16); its netlist is
-run 22's byte for byte, and it is what the committed flow builds.
+run 22's byte for byte, and it is what the committed flow builds. It had the
+whole sign-off run of record closing, section 17.
 
 The early sign-off on run 6's placed DEF (commit a26146e, ``make ci`` from an
 empty home) passed sdc 31/31, constrained 26/26 and exceptions 3/3 in every

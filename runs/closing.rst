@@ -733,3 +733,121 @@ router violations. On its netlist, which is run 22's, the scan shift through
 all 8 chains (4,280 or 4,281 flops, hclk in phase, 8 ns late and 8 ns early),
 the four-state reset run, the slot probe at 20, 90, 99 and 400 cycles and
 both equivalence proofs (RTL to synthesized, synthesized to routed) passed.
+
+17 Run 23's whole sign-off run
+==============================
+
+The whole sign-off run on run 23's filled GDS (``signoff run
+signoff/ceq.toml -j 3 --record --out build/signoff/whole24``, commit
+b87d2ea's flow, with the M3.j row taken out of ``signoff/pending`` first)
+started at 09:02 and ran alone on the machine. Memory peaked at 38.6 GB of
+48. The table gives what it had reported at 14:35, 5 h 33 min in; the
+seconds are from its start.
+
+============  ==========  ============================================================
+Check         Result      Figure
+============  ==========  ============================================================
+lock          pass        2 of 2
+design        pass        14 of 14
+size          pass        2 of 2
+structure     pass        7 of 7
+equiv         pass        6 of 6 (886 s)
+placement     pass        3 of 3
+bench         pass        17 of 17
+coverage      pass        3 of 3
+crossings     pass        10 of 10
+lvs           pass        12 of 12 (4,305 s)
+antenna       pass        1 of 1
+grid          pass        7 of 7
+power         pass        5 of 5
+drc           open        3 of 9; front, back and wells: 0 markers; M3.j passes (Metal3
+                          35.54% of the L); only the six window rules fail (10,857 s)
+gatesim       pass        24 of 24
+parasitics    pass        3 of 3
+electrical    pass        28 of 28
+corners       pass        15 of 15
+slack         pass        63 of 63
+ir            pass        2 of 2
+macros        pass        15 of 15
+mutants       pass        2 of 2; survivors 2, 5, 23 and 32 of all modules and 104 of
+                          control, as in run 22 (13,879 s)
+exceptions    pass        3 of 3
+constrained   pass        26 of 26
+clocks        pass        33 of 33
+sdc           pass        31 of 31 (15,902 s)
+rtl           running     proof part ended with no counterexample at 14,040 s; random
+                          cycles still running at 20,000 s
+routing       running     tile size 37 um: 1,448 markers over five strips, the same
+                          reports byte for byte as run 22's; tile size 46 um under way
+============  ==========  ============================================================
+
+The density deck read Metal3 at 35.54% of the L (3,089,859 um2 of
+8,694,450), over the 35% minimum of M3.j, which no longer fails. The window
+rules fail in the same windows as before, each of which overlaps the notch;
+the deck's own figure for each, over the part inside the L:
+
+.. code-block:: text
+
+   AFil.g2  9 windows  28.2 to 41.0% over the part inside the L
+   M1Fil.h  9 windows  36.0 to 41.9%
+   M2Fil.h 10 windows  32.8 to 48.0%
+   M3Fil.h 12 windows  32.4 to 51.4%
+   M4Fil.h  8 windows  39.3 to 60.7%
+   M5Fil.h  7 windows  36.8 to 54.4%
+
+The deck marks a window by its density over the whole window, with the
+part outside the boundary counted as empty, while the figure that it reports
+for the window divides by the part inside the boundary. For a block whose
+boundary is an L, every window that reaches far enough into the notch fails,
+however full the L is, and the notch must stay empty. These six rows now
+start with ``tool:`` in ``signoff/pending``, and an own check stands in for
+them: ``make check-density`` (``scripts/check_density.py``) steps the same
+800 um windows at 400 um over the boundary's box, with windows flush with the
+top and right edges, and measures each layer over the part of each window
+inside the L. On run 23's GDS it passed in 27 minutes:
+
+.. code-block:: text
+
+   windows: 52 of 800 um at a step of 400 um, 16 of them partly outside the L
+   Activ:  lowest 28.16% at (2000, 1600) (2.99% of the whole window), highest 41.70%
+   Metal1: lowest 36.01% at (2000, 1600) (3.83% of the whole window), highest 42.40%
+   Metal2: lowest 28.93% at (1200, 800), highest 48.00%
+   Metal3: lowest 28.50% at (800, 800), highest 51.35%
+   Metal4: lowest 28.43% at (800, 800), highest 60.74%
+   Metal5: lowest 30.05% at (1200, 800), highest 54.40%
+   DENSITY PASS
+
+Counted over whole windows, as the deck's search counts them, it finds 9, 9,
+10, 12, 8 and 7 windows under 25%, the deck's counts exactly. Its unit test
+draws an L striped at 40%, which passes, and fails it with Metal2 left out of
+a 900 um square (4 windows below) and with no boundary.
+
+The routed picture of run 23 (``picture-routed``) is byte for byte the one of
+run 20 that the README shows.
+
+The routing check of run 22's whole run (section 15) was read again against
+its own reports, strip by strip. Of 1,448 markers at a tile size of 37 um, 6
+recur within 2 um on the same net and layer among the 1,044 at 46 um; in
+strips 2 and 3 none recur. In the one strip that had finished at 29.1 um,
+each of its 314 markers lies within 0.6 um of a line of that size's own tile
+grid. Markers that move with the tile grid do not mark drawn faults. The six
+that recur at both sizes were read in run 23's GDS: in each, the box lies on
+solid metal of its one net, where the router's patches close the step
+between a via pad and a pin or wire (at (188.975, 704.95) um, Metal1 patches
+of 0.065 by 0.125 um on both sides of the wire fill the box), and KLayout's
+space and width checks of the merged Metal1 around it find no fault.
+
+The rtl check of section 15 ended in an error because its random cycles moved
+none of the registers listed as retimed. ``make probe-random`` drives every
+input of the RTL at random on its own clock from reset, scan_en held at 0,
+for 20,000 clk cycles, and counts how often lane 0's control register and
+its neighbours change. Over seeds 1 to 64:
+
+.. code-block:: text
+
+   RANDOM 6 of 64 seeds moved lane 0's ctl_q
+   seeds 24, 31, 33, 34, 46, 54: 656 to 1,403 changes; the other 58: none
+
+The scheduler and the lanes stay at reset until random AHB writes happen to
+enable the block, which random traffic does in about one run in ten. Why the
+check's 64 random runs moved none was not found.

@@ -9,25 +9,26 @@ chip's TAP. The specification is `doc/spec.rst`, the ports and registers are in 
 
 ![Routed layout of ceq, run 20](doc/images/ceq_routed.png)
 
-Routed layout of run 20 (commit fa61391, `make picture-routed`; runs 21 to 23 route the same): the L outline of 4,170 x 2,780 um with the northeast
-notch blocked, the SRAM strips along the edges with their channels open at both ends, and the east stack of
-covariance and channel banks.
+Routed layout of run 20 (commit fa61391, `make picture-routed`; the same command on run 23 draws this picture byte for
+byte): the L outline of 4,170 x 2,780 um with the northeast notch blocked, the SRAM strips along the edges with their
+channels open at both ends, and the east stack of covariance and channel banks.
 
-**The design is not signed off.** The whole sign-off run on the filled GDS of run 22 (commit 4152b25, the committed
-flow rebuilt from a clean checkout; `signoff run signoff/ceq.toml -j 3 --record --out build/signoff/whole23`) passed
-lock, design, size, structure, equivalence, placement, antennas, grid, bench, crossings, LVS, coverage, power,
-macros, gate-level simulation, parasitics, electrical, corners, slack in every mode and corner, IR drop, mutants,
-exceptions, constrained, clocks and sdc. Three checks are not closed. drc is open: its front- and back-end rules find
-no marker, and its density rules fail only as `signoff/pending` lists them: Metal3 holds 33.59% of the L against the
-35% global minimum, and 56 windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch fail because
-the deck divides by the whole window, while over the part inside the L each holds 28.2% or more against 25%. The rtl
-check ended in an error: its random cycles changed none of the 567 registers listed as retimed, where the same check
-had passed on the same netlist on the machine before. The routing check had not ended when the run was stopped at the end of the session, so the run gave no verdict; at its first two tile sizes it marked 1,448
-and 1,044 places, and the four of them that were read each lie inside the metal of a single net (`runs/closing.rst`, section
-15). Run 23 (commit 80934c1) adds
-Metal3 fill in the gaps that the grid filler leaves and reaches 35.54% of the L by the GDS's shapes, with slack 63 of
-63 still met; the sign-off's drc check has not yet run on it. The runs are recorded in `runs/closing.rst`, sections
-14 to 16.
+**The design is not signed off.** The whole sign-off run on the filled GDS of run 23 (commit b87d2ea's flow; `signoff
+run signoff/ceq.toml -j 3 --record --out build/signoff/whole24`) had not ended when this was written, 5 h 35 min in, with its rtl and routing checks still
+running. It passed lock, design, size, structure,
+equivalence, placement, bench, coverage, crossings, LVS, antennas, grid, power, gate-level simulation, parasitics,
+electrical, corners, slack in every mode and corner, IR drop, macros, mutants, exceptions, constrained, clocks and sdc. drc is open: its front- and back-end
+rules and wells find no marker, Metal3 now holds 35.54% of the L against the 35% global minimum (M3.j passes), and
+only six window rules fail, in 55 windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch. The
+deck divides each window by its whole area, counting the notch as empty, while its own figure for each, over the part
+inside the L, reads 28.2% or more against 25%. Those six rows in `signoff/pending` start with `tool:`, and the
+project's own check `make check-density` stands in for them: it measures all 52 windows over the L and passes, with
+28.16% as its lowest. The routing check reads the same nets as on
+run 22 and has given the same markers, byte for byte, at its first tile size and at the second so far; read across
+tile sizes, those markers move with the check's tile grid, and the few that recur lie on solid metal of one net
+(`runs/closing.rst`, section 17). On run 22 the rtl check ended in an error, as its random cycles moved none of the
+registers listed as retimed; `make probe-random` drives every port of the RTL at random and starts the block in 6 of
+64 seeds. The runs are recorded in `runs/closing.rst`, sections 14 to 17.
 
 ## Targets
 
@@ -39,9 +40,9 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, sign-off run 20 |
 | Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off run 20 |
 | Solver start slot at word spacings of 20 to 1,000 cycles | slot s + 1, no false `SOLVE_LATE` | pass at 20, 90, 99 and 400 cycles, and 40 to 1,000 in `runs/closing.rst` | `make probe-sweep`, commit 29d6c56 on |
-| Bench runs on the RTL | every run passes | 17 of 17 | sign-off run 22 |
-| Bench coverage, lines and branches | 90% | pass, 3 of 3 | sign-off run 22 |
-| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20; the same five survivors | sign-off runs 20 and 22 |
+| Bench runs on the RTL | every run passes | 17 of 17 | sign-off runs 22 and 23 |
+| Bench coverage, lines and branches | 90% | pass, 3 of 3 | sign-off runs 22 and 23 |
+| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20; the same five survivors | sign-off runs 20, 22 and 23 |
 | Utilization over the L | 62% at RTL freeze, 80% limit | 63.3% (5.505 mm2 with the SRAMs) | runs 22 and 23, `make check-utilization` |
 | Cells | about 108,000 | 167,728 synthesized | runs 22 and 23 |
 | Router violations | none | 0 | runs 22 and 23, `make check-route` |
@@ -52,17 +53,19 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Scan shift through all 8 chains | every chain | pass, 8 chains of 4,280 or 4,281 flops | runs 22 and 23 (one netlist), `make scan-check` |
 | Equivalence, last netlist to RTL | proved | proved in two chained proofs | runs 22 and 23 (one netlist), `make equiv` |
 | Four-state reset run | no unknown control output | pass | runs 22 and 23, `make reset-check` |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63 in run 22; run 23 read setup +0.032 ns, hold +0.087 ns | sign-off run 22, `--only slack,electrical` on run 23 |
-| Slew, capacitance, fanout and port buffers (sign-off) | clean | pass, 28 of 28 | sign-off run 22 |
-| Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off run 22 |
-| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off run 22 |
-| Static IR drop at peak workload | 1.6% | 1.26% VDD (15.2 mV), 0.97% VSS (11.6 mV) | sign-off run 22 |
-| LVS | clean | pass, 12 of 12 | sign-off run 22 |
-| DRC | clean | front- and back-end rules and wells: 0 markers; density: Metal3 at 33.59% of the L against 35% (M3.j), and 56 windows over the notch on Activ and Metal1 to Metal5, 28.2% or more inside the L; all pending | sign-off run 22 |
-| Global Metal3 density (M3.j) | 35% or more | 33.59% in run 22 (drc); 35.54% in run 23 by the GDS's shapes, not yet through drc | sign-off run 22; run 23, `runs/closing.rst` section 16 |
-| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 22, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | error in run 22's whole run: the random cycles changed none of the 567 retimed registers; a run of the check alone on run 23 was stopped after 20 minutes, when memory ran short beside the whole run, and has not been repeated; on the machine before, pass with 1,394 of 109,124 compare points on 20,000 random cycles | sign-off run 22; `--only rtl` on run 21 |
-| Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 22 |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63; run 23 read setup +0.032 ns, hold +0.087 ns | sign-off runs 22 and 23 |
+| Slew, capacitance, fanout and port buffers (sign-off) | clean | pass, 28 of 28 | sign-off runs 22 and 23 |
+| Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off runs 22 and 23 |
+| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off runs 22 and 23 |
+| Static IR drop at peak workload | 1.6% | 1.26% VDD (15.2 mV), 0.97% VSS (11.6 mV) | sign-off runs 22 and 23 |
+| LVS | clean | pass, 12 of 12 | sign-off runs 22 and 23 |
+| DRC | clean | front- and back-end rules and wells: 0 markers; M3.j passes; window density: 55 windows over the notch on Activ and Metal1 to Metal5 fail as the deck counts them, 28.2% or more over the part inside the L; six `tool:` rows | sign-off run 23 |
+| Global Metal3 density (M3.j) | 35% or more | 35.54% (33.59% in run 22) | sign-off run 23 |
+| Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.16% (Activ), highest 60.74% (Metal4), 52 windows | run 23, `make check-density` |
+| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off runs 22 and 23, gatesim 24 of 24 |
+| RTL against the routed netlist (sign-off) | match | run 22: error, the random cycles changed none of the 567 retimed registers; run 23: the proof part found no counterexample, and the random cycles were still running 5 h 33 min into the run; on the machine before, pass with 1,394 of 109,124 compare points on 20,000 random cycles | sign-off runs 22 and 23; `--only rtl` on run 21 |
+| Routing check (sign-off) | no marker | run 22: 1,448 and 1,044 markers at tile sizes of 37 and 46 um, of which 6 recur at both and none lies on a drawn fault; run 23: the same reports so far, check running; no verdict yet | sign-off runs 22 and 23, `runs/closing.rst` section 17 |
+| Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off runs 22 and 23 |
 
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
 of each. The RTL was first frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2
@@ -74,17 +77,17 @@ cells (2.963 mm2 of cells, 4.487 mm2 with the SRAMs) in the same outline.
 
 ## Tests
 
-The test command is `make ci` (`.ci/run` calls it). It lints the RTL, runs the model's unit tests, and runs the
+The test command is `make ci` (`.ci/run` calls it). It lints the RTL, runs the unit tests of the model and of the window density check, and runs the
 sign-off command's lock, design, bench, coverage and mutant checks. It then synthesizes the full-size design, takes it
 through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
 DEF, clock trees, spares, global and detailed routing and the ECO stage, fails on a router violation or negative slack
 that `signoff/pending` does not list (`scripts/check_route.py`), fills the metal and proves the last netlist equal to
-the RTL. It also runs the slot probe at four word spacings (`make probe-sweep`). It last passed at commit d9eaef2 in
-73 minutes.
+the RTL. It also runs the slot probe at four word spacings (`make probe-sweep`). It last passed at commit b87d2ea in
+68 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS and the hand-off views, runs the project's
-own checks (`make own-checks`: decap, spares, utilization, the notch and boundary of the GDS, route, scan shift,
-four-state reset, the slot probe and equivalence) and then the whole sign-off run. Other targets: `make bench`, `make all` (synthesis to placement), the single stages
+own checks (`make own-checks`: decap, spares, utilization, the notch and boundary of the GDS, window density over the
+L, route, scan shift, four-state reset, the slot probe and equivalence) and then the whole sign-off run. Other targets: `make bench`, `make probe-random` (random traffic on every port over 64 seeds), `make all` (synthesis to placement), the single stages
 `synth floorplan macros pins pdn scan place cts spares groute decap route eco final gds views`, and `make congestion`
 for a map of the global-route overflow.
 
