@@ -740,7 +740,7 @@ both equivalence proofs (RTL to synthesized, synthesized to routed) passed.
 The whole sign-off run on run 23's filled GDS (``signoff run
 signoff/ceq.toml -j 3 --record --out build/signoff/whole24``, commit
 b87d2ea's flow, with the M3.j row taken out of ``signoff/pending`` first)
-started at 09:02 and ran alone on the machine. Memory peaked at 38.6 GB of
+started at 09:02 and ran alone on the machine. Memory peaked at 42.5 GB of
 48. The table gives what it had reported at 14:35, 5 h 33 min in; the
 seconds are from its start.
 
