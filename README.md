@@ -14,21 +14,20 @@ byte): the L outline of 4,170 x 2,780 um with the northeast notch blocked, the S
 channels open at both ends, and the east stack of covariance and channel banks.
 
 **The design is not signed off.** The whole sign-off run on the filled GDS of run 23 (commit b87d2ea's flow; `signoff
-run signoff/ceq.toml -j 3 --record --out build/signoff/whole24`) had not ended when this was written, 5 h 35 min in, with its rtl and routing checks still
-running. It passed lock, design, size, structure,
-equivalence, placement, bench, coverage, crossings, LVS, antennas, grid, power, gate-level simulation, parasitics,
-electrical, corners, slack in every mode and corner, IR drop, macros, mutants, exceptions, constrained, clocks and sdc. drc is open: its front- and back-end
-rules and wells find no marker, Metal3 now holds 35.54% of the L against the 35% global minimum (M3.j passes), and
-only six window rules fail, in 55 windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch. The
-deck divides each window by its whole area, counting the notch as empty, while its own figure for each, over the part
-inside the L, reads 28.2% or more against 25%. Those six rows in `signoff/pending` start with `tool:`, and the
-project's own check `make check-density` stands in for them: it measures all 52 windows over the L and passes, with
-28.16% as its lowest. The routing check reads the same nets as on
-run 22 and has given the same markers, byte for byte, at its first tile size and at the second so far; read across
-tile sizes, those markers move with the check's tile grid, and the few that recur lie on solid metal of one net
-(`runs/closing.rst`, section 17). On run 22 the rtl check ended in an error, as its random cycles moved none of the
-registers listed as retimed; `make probe-random` drives every port of the RTL at random and starts the block in 6 of
-64 seeds. The runs are recorded in `runs/closing.rst`, sections 14 to 17.
+run signoff/ceq.toml -j 3 --record --out build/signoff/whole24`, 6 h 34 min on three cores) ended `SIGNOFF OPEN ceq
+(not signed off): 27 passed; open: rtl, drc`, with every failure on the pending list. It passed lock, design, size,
+structure, equivalence, placement, bench, coverage, crossings, LVS, antennas, grid, power, gate-level simulation,
+parasitics, electrical, corners, slack in every mode and corner, IR drop, macros, mutants, exceptions, constrained,
+clocks, sdc, routing and goals. drc is open: its front- and back-end rules and wells find no marker, Metal3 now holds
+35.54% of the L against the 35% global minimum (M3.j passes), and only six window rules fail, in 55 windows of 800 um
+on Activ and Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its whole area, counting
+the notch as empty, while its own figure for each, over the part inside the L, reads 28.2% or more against 25%. Those
+six rows in `signoff/pending` start with `tool:`, and the project's own check `make check-density` stands in for
+them: it measures all 52 windows over the L and passes, with 28.16% as its lowest. rtl is open: its proof part found
+no counterexample, but its random cycles moved none of the registers behind those listed as retimed (53 named), as on
+run 22; `make probe-random`, which drives every port of the RTL at random from reset, starts the block in 6 of 64
+seeds, and the cause in the check's random cycles was not found. The project's own sequential proof (`make equiv`)
+shows the routed netlist equal to the RTL from reset. The runs are recorded in `runs/closing.rst`, sections 14 to 17.
 
 ## Targets
 
@@ -63,8 +62,8 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Global Metal3 density (M3.j) | 35% or more | 35.54% (33.59% in run 22) | sign-off run 23 |
 | Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.16% (Activ), highest 60.74% (Metal4), 52 windows | run 23, `make check-density` |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off runs 22 and 23, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | run 22: error, the random cycles changed none of the 567 retimed registers; run 23: the proof part found no counterexample, and the random cycles were still running 5 h 33 min into the run; on the machine before, pass with 1,394 of 109,124 compare points on 20,000 random cycles | sign-off runs 22 and 23; `--only rtl` on run 21 |
-| Routing check (sign-off) | no marker | run 22: 1,448 and 1,044 markers at tile sizes of 37 and 46 um, of which 6 recur at both and none lies on a drawn fault; run 23: the same reports so far, check running; no verdict yet | sign-off runs 22 and 23, `runs/closing.rst` section 17 |
+| RTL against the routed netlist (sign-off) | match | open: the proof part found no counterexample; the random cycles changed none of the registers behind the retimed list (567 named in run 22, 53 in run 23); on the machine before, pass with 1,394 of 109,124 compare points on 20,000 random cycles | sign-off runs 22 and 23; `--only rtl` on run 21 |
+| Routing check (sign-off) | no marker, open or short | pass, 6 of 6 | sign-off run 23 |
 | Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off runs 22 and 23 |
 
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
