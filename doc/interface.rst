@@ -212,9 +212,9 @@ below, with the wait states before an ERROR.
 | ``ACTIVE_SET``, also while           |                                      | transfer                             |
 | ``SET_VALID`` = 0                    |                                      |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
-| window access waiting when           | ERROR                                | at most 5 after the event            |
-| ``CORE_READY`` falls or ``rst_n`` is |                                      |                                      |
-| asserted                             |                                      |                                      |
+| window access waiting when           | ERROR, unless clk served it before   | at most 5 after the event            |
+| ``CORE_READY`` falls or ``rst_n`` is | the event, in which case it          |                                      |
+| asserted                             | completes OKAY                       |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | window read, or allowed window write | OKAY                                 | see below                            |
 +--------------------------------------+--------------------------------------+--------------------------------------+
@@ -228,11 +228,14 @@ cycle whose next cycle has no filter read, before a solver weight write, and
 acknowledges it 3 cycles later. From the request to the acknowledgement it
 takes at most S = 2 x ``WIN`` + 3 clk cycles, 13 at 14 lanes and 3 when no
 frame runs. The wait is then at most 1 + ceil((S + 7) x 6.4516 / 9.6154) + 4
-hclk cycles, 19 at 14 lanes. Each configuration transfer queued ahead adds at
-most 14 hclk cycles, and at most two can be queued in normal service, so the
-bound is 47. The channel is closed for 16 hclk cycles after ``hresetn`` is
-released, and an access accepted then waits for the guard and then runs
-normally, at most 16 + 19 = 35 wait states.
+hclk cycles, 19 at 14 lanes. Each configuration transfer queued ahead,
+including the one that the block sends when a commit is activated or
+``CORE_READY`` rises, adds at most 14 hclk cycles. In normal service at most
+three can be queued ahead (one in flight, one holding register writes and the
+one sent when a commit is activated), so the bound is 61. The channel is
+closed for 16 hclk cycles after ``hresetn`` is released, and an access accepted
+then waits for the guard and then runs normally, at most 16 + 19 = 35 wait
+states.
 
 4.2 Register map
 ----------------
@@ -261,13 +264,15 @@ generator.
 
 A configuration write reaches clk at most 5 hclk cycles after its data phase
 when the channel is idle, at most 19 when a transfer is in flight, and at most
-16 + 5 after the release of ``hresetn``. Each register write sends the whole
-configuration, so all fields of ``CTRL``, ``SCRAMn`` and ``WSHIFT`` arrive in
-clk in the same cycle, and a window access leaves the clk configuration alone.
-After ``hresetn`` the clk domain keeps the configuration last sent until the
-next register write, which then sends the reset values of every field not
-written since. Software that writes ``CTRL`` first after ``hresetn`` therefore
-also sets the scrambling codes back to 1, unless it writes ``SCRAMn`` before.
+16 + 5 after the release of ``hresetn``. Writes made while a transfer is in
+flight, or during the guard, go over together as one transfer with their latest
+values. Each write to ``CTRL``, ``SCRAM0``, ``SCRAM1`` or ``WSHIFT`` sends the
+whole configuration, so all their fields arrive in clk in the same cycle, and a
+window access leaves the clk configuration alone. After ``hresetn`` the clk
+domain keeps the configuration last sent until the next such write, which then
+sends the reset values of every field not written since. Software that writes
+``CTRL`` first after ``hresetn`` therefore also sets the scrambling codes back
+to 1, unless it writes ``SCRAMn`` before.
 
 4.3 ID
 ------
@@ -297,19 +302,21 @@ Bit  Field          Access                                     Function
 ===  =============  =========================================  ===================================================
 
 While ``ENABLE`` is 0 the block stays unaligned, no frames run and the FIFOs
-drain. Setting it to 1 makes the block wait for the next ``smp_sof``.
+drain. A chip whose frame runs when ``ENABLE`` falls may be output or
+discarded, on each carrier alone. Setting it to 1 makes the block wait for the
+next ``smp_sof``.
 
-A write of 1 to ``SW_COMMIT`` is taken only if ``SW_OWN`` is 1 after that write,
-the hclk copy of ``CORE_READY`` is 1 (not consulted during the 16-cycle guard
-after ``hresetn``) and no commit is pending. Otherwise it is
-ignored. A taken commit reads 1 until the scheduler activates the set, with the
-shifts in ``WSHIFT`` from the same transfer, and ``SW_COMMIT`` and ``SW_OWN``
-then read 0 within 18 hclk cycles. A pending commit is cancelled, and reads 0,
-when ``CORE_READY`` falls (``rst_n`` or BIST). After ``hresetn`` the
-register reads 0, while the clk domain keeps its ownership and any pending
-commit until the next register write sends the reset values. Writing 0 to
-``SW_COMMIT`` has no effect. Software sets ``SW_OWN`` again only after
-``SW_COMMIT`` reads 0.
+A write of 1 to ``SW_COMMIT`` is taken only if ``SW_OWN`` is 1 after that
+write, the hclk copy of ``CORE_READY`` is 1 (not consulted during the 16-cycle
+guard after ``hresetn``) and no commit is pending. Otherwise it is ignored. A
+taken commit reads 1 until the scheduler activates the set, with the shifts
+that ``WSHIFT`` holds when ``SW_COMMIT`` is written, and ``SW_COMMIT`` and
+``SW_OWN`` then read 0 within 18 hclk cycles. A pending commit is cancelled,
+and reads 0, when ``CORE_READY`` falls (``rst_n`` or BIST). After ``hresetn``
+the register reads 0, while the clk domain keeps its ownership and any pending
+commit until the next write to ``CTRL``, ``SCRAM0``, ``SCRAM1`` or ``WSHIFT``
+sends the reset values. Writing 0 to ``SW_COMMIT`` has no effect. Software sets
+``SW_OWN`` again only after ``SW_COMMIT`` reads 0.
 
 4.5 STATUS
 ----------
@@ -322,12 +329,12 @@ by an event at most 18 hclk cycles after it happens in clk, and cleared by
 writing 1. When an event and a clearing write meet in the same hclk cycle, the
 bit stays set.
 
-===  =================  ======  ==============================================================
+===  =================  ======  =========================================================================
 Bit  Field              Kind    Set when
-===  =================  ======  ==============================================================
+===  =================  ======  =========================================================================
 0    ``ALIGNED``        level   the block is aligned
 1    ``SET_VALID``      level   a weight set is active
-2    ``ACTIVE_SET``     level   number of the active set
+2    ``ACTIVE_SET``     level   number of the active set, 0 until a set is activated after ``rst_n`` or BIST
 3    ``SOLVE_BUSY``     level   the solver is running
 4    ``CORE_READY``     level   the clk domain is out of reset, bank clear and BIST
 8    ``SOLVE_LATE``     sticky  the solver's set was not complete at its activating boundary
@@ -335,7 +342,7 @@ Bit  Field              Kind    Set when
 10   ``FIFO0_OVF``      sticky  carrier 0 discarded a chip for a full FIFO
 11   ``FIFO1_OVF``      sticky  carrier 1 discarded a chip for a full FIFO
 12   ``SOLVE_DROPPED``  sticky  the solver discarded a set because software owned the next set
-===  =================  ======  ==============================================================
+===  =================  ======  =========================================================================
 
 The level fields hold valid values from 3 hclk cycles after ``hresetn`` is
 released.
@@ -367,6 +374,7 @@ to clk with the commit that uses them.
 --------
 
 Bits 3:0 hold the slot in the radio frame and bits 27:16 the chip in the slot.
+They give the slot and chip of the last accepted word, both 0 while unaligned.
 Both fields are sampled in the same clk cycle, at most 14 hclk cycles before
 they are visible. The register reads 0 until the first sample, within 30 hclk
 cycles of ``hresetn`` release.
@@ -375,12 +383,13 @@ cycles of ``hresetn`` release.
 --------------
 
 Bits 15:0 count the covariance batches completed since the last ``rst_n`` or
-BIST, wrapping at 16 bits. Writes are ignored. The count is kept in clk and
-sampled like ``SLOT``, so the register lags it by at most 14 hclk cycles.
-``hresetn`` does not clear the count, and the register reads 0 from ``hresetn``
-until the first sample. At 14 lanes a slot completes 128 batches of 16 chips,
-so the covariance share over an interval is 16 times the batches completed in
-it over the chips received.
+BIST, wrapping at 16 bits. A batch still being computed at a realignment or
+when ``CTRL.ENABLE`` falls is discarded and not counted. Writes are ignored.
+The count is kept in clk and sampled like ``SLOT``, so the register lags it by
+at most 14 hclk cycles. ``hresetn`` does not clear the count, and the register
+reads 0 from ``hresetn`` until the first sample. At 14 lanes a slot completes
+128 batches of 16 chips, so the covariance share over an interval is 16 times
+the batches completed in it over the chips received.
 
 5 Coefficient window
 ====================
@@ -561,10 +570,10 @@ Specification, section 7.3.
 | ``rst_n``   | AHB registers    | Served normally throughout.                                                             |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
 | ``rst_n``   | AHB window       | An access waiting at assertion gets ERROR within 5 hclk cycles, even if ``rst_n`` stays |
-|             |                  | low. It is answered and discarded in clk after release. Accesses get ERROR until        |
-|             |                  | ``CORE_READY`` reads 1. If ``rst_n`` meets the cycle in which the scheduler serves an   |
-|             |                  | access, the access can be made in clk and still get ERROR, and the clear then           |
-|             |                  | overwrites it.                                                                          |
+|             |                  | low, unless clk served it before the assertion, in which case it completes OKAY. It is  |
+|             |                  | answered and discarded in clk after release. Accesses get ERROR until ``CORE_READY``    |
+|             |                  | reads 1. If ``rst_n`` meets the cycle in which the scheduler serves an access, the      |
+|             |                  | access can be made in clk and still get ERROR, and the clear then overwrites it.        |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
 | ``rst_n``   | TAP              | Served normally. A run is aborted, and Capture-DR shows busy = 0 and done = 0. A start  |
 |             |                  | request not yet taken runs after the clear.                                             |
@@ -575,7 +584,8 @@ Specification, section 7.3.
 |             |                  | state, and a window access waits for the 16-cycle guard and then runs normally.         |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
 | ``hresetn`` | samples, chips   | No effect. The clk domain keeps the configuration last sent, so frames, alignment and   |
-|             |                  | the active set carry on until software writes a register.                               |
+|             |                  | the active set carry on until software writes ``CTRL``, ``SCRAM0``, ``SCRAM1`` or       |
+|             |                  | ``WSHIFT``.                                                                             |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
 | ``trst_n``  | TAP              | A shift in progress is lost. The register leaves reset on the second ``tck`` edge after |
 |             |                  | release, before the TAP controller can reach Capture-DR, so no access after release is  |

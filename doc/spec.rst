@@ -234,8 +234,10 @@ negative). The length of a vector is the largest length of its parts.
 | divide                 | both operands truncated to 24 bits, quotient of 15 bits in [2^14, 2^15), serial restoring,   |
 |                        | 19 cycles, zero when either operand is not positive                                          |
 +------------------------+----------------------------------------------------------------------------------------------+
-| output                 | weights scaled so that the despread pilot leaves the output stage at 128 LSB, shift sh =     |
-|                        | clamp(h_shift - EK - len(x), 0, 31)                                                          |
+| output                 | gamma = Re(sum of x_i conj(h16_i)), and G and EK are the divider's quotient and exponent of  |
+|                        | 128 x 2,560 / gamma. Shift sh = clamp(h_shift - EK - len(x), 0, 31), and with d = max(0,     |
+|                        | h_shift - EK - sh) weight i is (sat16(rsr(Re(x_i) G, d)), sat16(-rsr(Im(x_i) G, d))). The    |
+|                        | weights are 0 and sh = 0 when gamma is not positive.                                         |
 +------------------------+----------------------------------------------------------------------------------------------+
 
 With these rules the output SINR of the fixed-point solver stays within 0.1 dB
@@ -536,7 +538,7 @@ listed below. Address and word fields are given from the most significant bit.
 |                  |              |       |         | b + ``PAIRS`` k      |                                    |        |
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
 | covariance bank, | 256x48       | 4     | 14 + 2c | entry e, 0 to 249    | {re[23:0], im[23:0]}               | 250    |
-| carrier c, slot  |              |       | + s     |                      |                                    |        |
+| carrier c, slot  |              |       |         |                      |                                    |        |
 | buffer s         |              |       |         |                      |                                    |        |
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
 | channel bank,    | 256x48       | 2     | 18 + c  | {0, slot buffer,     | {re[23:0], im[23:0]}               | 128    |
@@ -626,10 +628,12 @@ and the lanes at 14 and 13 pair-cycles a frame, carrier 0's set was complete
 sets are therefore complete about 70 frames before the boundary that activates
 them.
 
-The solver abandons a slot when a realignment occurs, when ``CTRL.SOLVE_EN``
-is cleared, or when slot s + 2 starts. It then issues no further read, lane
-request or weight write. A slot that is ready while ``SOLVE_EN`` is 0 is
-ignored.
+The solver abandons a slot when a realignment occurs, when ``CTRL.SOLVE_EN`` is
+cleared, or when slot s + 2 starts. It then issues no further read, lane
+request or weight write. Clearing ``CTRL.ENABLE`` abandons a running solve or
+lets it run on, and a set completed since the last boundary becomes active at
+the first frame after the next alignment. A slot that is ready while
+``SOLVE_EN`` is 0 is ignored.
 
 6.3 Weight sets
 ---------------
@@ -770,10 +774,11 @@ domains keep running.
 +-------------+--------------------------------------------------------------------------------------------------------+
 | ``hresetn`` | The registers return to their reset values. The clk domain is not touched, except that a transfer in   |
 |             | flight either completes in clk or is dropped, and nothing is sent after the release. Frames,           |
-|             | alignment, the active set, ownership and a commit pending in clk carry on until software writes a      |
-|             | register, and that write sends the whole hclk configuration, with reset values for the fields not      |
-|             | written since. Sticky bits and ``SMP_DROP`` restart from 0, and events in a sample in flight are lost. |
-|             | The covariance batch count and BIST are kept.                                                          |
+|             | alignment, the active set, ownership and a commit pending in clk carry on until software writes        |
+|             | ``CTRL``, ``SCRAM0``, ``SCRAM1`` or ``WSHIFT``, and that write sends the whole hclk configuration,     |
+|             | with reset values for the fields not written since. Sticky bits and ``SMP_DROP`` restart from 0, and   |
+|             | events in a sample in flight are lost. Drops and events in clk while ``hresetn`` is low or in the      |
+|             | guard are reported after the guard, drops up to 255. The covariance batch count and BIST are kept.     |
 +-------------+--------------------------------------------------------------------------------------------------------+
 | ``trst_n``  | The user data register clears. A BIST run in progress continues to its end, and the register shows     |
 |             | busy, then done and the fail bits. A start request that the clk side has not yet answered is           |
@@ -795,7 +800,7 @@ because the kit's macro model does not.
 +=======+=========================================================================================+==================+
 | 1     | start request crosses from tck to clk                                                   | 2 to 3           |
 +-------+-----------------------------------------------------------------------------------------+------------------+
-| 2     | ``CORE_READY`` = 0, clk units reset their state and issue no bank access, wait for      | 3 or more        |
+| 2     | ``CORE_READY`` = 0, clk units reset their state and issue no bank access, wait for      | 3                |
 |       | ``sched_idle``                                                                          |                  |
 +-------+-----------------------------------------------------------------------------------------+------------------+
 | 3     | functional A_MEN held low before A_BIST_EN rises                                        | 2                |
@@ -812,7 +817,7 @@ because the kit's macro model does not.
 +-------+-----------------------------------------------------------------------------------------+------------------+
 | 9     | functional port enabled before ``CORE_READY`` = 1                                       | 1                |
 +-------+-----------------------------------------------------------------------------------------+------------------+
-| total | ``CORE_READY`` low to high, measured                                                    | 2,830 (18.26 us) |
+| total | ``CORE_READY`` low                                                                      | 2,829 (18.25 us) |
 +-------+-----------------------------------------------------------------------------------------+------------------+
 
 The 64-word memories skip addresses 64 to 255, so each memory gets March C-
@@ -822,9 +827,9 @@ and any mismatch sets the memory's sticky fail bit. Fail bits are cleared when a
 run starts and change only during step 5. Done rises after step 9, so the fail
 bits are stable whenever done is 1.
 
-After step 9 the block behaves as after ``rst_n``. At the highest input rate
-BIST drops about 140 sample words. After ``rst_n`` the same sequence runs
-without step 5.
+After step 9 the block behaves as after ``rst_n``. BIST keeps the clk copy of
+the configuration. At the highest input rate BIST drops about 140 sample words.
+After ``rst_n`` the same sequence runs without step 5.
 
 8 Clocks, modes and corners
 ===========================
@@ -1254,8 +1259,9 @@ Update-DR, but the only update action is a start request into the asynchronous
 clk domain, so the half-cycle difference cannot be seen. The register's fields
 are in the Interface document, section 6.
 
-A BIST run takes 2,830 clk cycles, about 366 tck cycles at 20 MHz. The TAP
-user register shows done at most 4 tck cycles after done rises in clk.
+A BIST run holds ``CORE_READY`` low for 2,829 clk cycles, about 365 tck cycles
+at 20 MHz. The TAP user register shows done at most 4 tck cycles after done
+rises in clk.
 
 13 Verification
 ===============
