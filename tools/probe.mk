@@ -1,15 +1,18 @@
 # ============================================================================
-# probe.mk : slot timeline probe at a chosen word spacing
+# probe.mk : slot timeline probe at chosen spacings and lane counts
 # ============================================================================
 
-PROBE_DIR     ?= build/probe_slot
+PROBE_LANES   ?= 14
+PROBE_DIR     ?= build/probe_slot$(if $(filter-out 14,$(PROBE_LANES)),_lanes$(PROBE_LANES))
+PROBE_RTL_DIR ?= rtl
 PROBE_THREADS ?= 3
 PROBE_GAP     ?= 20
 PROBE_SLOTS   ?= 2
 PROBE_GAPS    ?= 20 90 99 400
 
 PROBE_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-PROBE_RTL     := rtl/ceq_pkg.sv $(filter-out rtl/ceq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PROBE_RTL     := $(PROBE_RTL_DIR)/ceq_pkg.sv \
+                 $(filter-out $(PROBE_RTL_DIR)/ceq_pkg.sv,$(sort $(wildcard $(PROBE_RTL_DIR)/*.sv)))
 PROBE_MACROS  := $(PROBE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(PROBE_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(PROBE_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -23,7 +26,7 @@ $(PROBE_BINARY): $(PROBE_RTL) $(PROBE_BENCH) $(PROBE_CELLS)
 	mkdir -p $(PROBE_DIR)
 	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module slot_probe_tb --timescale 1ns/1ps -j $(PROBE_THREADS) --output-split 4000 \
-	  --Mdir $(PROBE_DIR)/obj -o Vslot_probe_tb \
+	  -GLANES=$(PROBE_LANES) --Mdir $(PROBE_DIR)/obj -o Vslot_probe_tb \
 	  $(PROBE_RTL) $(PROBE_MACROS) $(PROBE_CELLS) $(PROBE_BENCH) > $(PROBE_DIR)/build.log 2>&1 \
 	  || (tail -40 $(PROBE_DIR)/build.log; exit 1)
 
@@ -46,6 +49,40 @@ probe-sweep: $(PROBE_BINARY)
 	  $(PROBE_BINARY) +gap=$$gap +slots=$(PROBE_SLOTS) > $(PROBE_DIR)/logs/gap$$gap.log 2>&1; \
 	  grep '^PROBE' $(PROBE_DIR)/logs/gap$$gap.log || echo "PROBE FAIL: gap $$gap, no verdict"; \
 	  grep -q '^PROBE PASS' $(PROBE_DIR)/logs/gap$$gap.log || failed=1; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------- lane counts
+# The probe built at each of PROBE_LANE_COUNTS in its own folder and run at
+# each of PROBE_LANE_GAPS, with both scrambling codes written. Every run must
+# print PROBE PASS.
+PROBE_LANES_DIR    ?= build/probe_lanes
+PROBE_LANE_COUNTS  ?= 6 8 10 12
+PROBE_LANE_GAPS    ?= 20.18 40
+PROBE_LANE_SLOTS   ?= 3
+PROBE_SCRAM0       ?= 2d0a7
+PROBE_SCRAM1       ?= 11f35
+PROBE_LANE_BINARIES := $(foreach lanes,$(PROBE_LANE_COUNTS),$(PROBE_LANES_DIR)/lanes$(lanes)/obj/Vslot_probe_tb)
+
+$(PROBE_LANES_DIR)/lanes%/obj/Vslot_probe_tb: $(PROBE_RTL) $(PROBE_BENCH) $(PROBE_CELLS)
+	mkdir -p $(PROBE_LANES_DIR)/lanes$*
+	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module slot_probe_tb --timescale 1ns/1ps -j $(PROBE_THREADS) --output-split 4000 \
+	  -GLANES=$* --Mdir $(PROBE_LANES_DIR)/lanes$*/obj -o Vslot_probe_tb \
+	  $(PROBE_RTL) $(PROBE_MACROS) $(PROBE_CELLS) $(PROBE_BENCH) > $(PROBE_LANES_DIR)/lanes$*/build.log 2>&1 \
+	  || (tail -40 $(PROBE_LANES_DIR)/lanes$*/build.log; exit 1)
+
+.PHONY: probe-lanes
+probe-lanes: $(PROBE_LANE_BINARIES)
+	@failed=0; for lanes in $(PROBE_LANE_COUNTS); do \
+	  mkdir -p $(PROBE_LANES_DIR)/lanes$$lanes/logs; \
+	  for gap in $(PROBE_LANE_GAPS); do \
+	    log=$(PROBE_LANES_DIR)/lanes$$lanes/logs/gap$$gap.log; \
+	    $(PROBE_LANES_DIR)/lanes$$lanes/obj/Vslot_probe_tb +gap=$$gap +slots=$(PROBE_LANE_SLOTS) \
+	      +scram0=$(PROBE_SCRAM0) +scram1=$(PROBE_SCRAM1) > $$log 2>&1; \
+	    grep -q '^PROBE' $$log || echo "PROBE FAIL: gap $$gap, no verdict" >> $$log; \
+	    grep '^PROBE' $$log | sed "s/^PROBE \([A-Z]*\):/PROBE \1: $$lanes lanes,/"; \
+	    grep -q '^PROBE PASS' $$log || failed=1; \
+	  done; \
 	done; exit $$failed
 
 # ---------------------------------------------------------------- random ports
