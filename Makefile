@@ -214,9 +214,17 @@ clean-flow:
 
 LINT_CELLS := tb/sg13g2_slgcp_1.v
 
+LINT_LANES := 6 8 10 12 14 16
+
+# Every lane count elaborates, and no net has two drivers at any of them
 lint:
 	verilator --lint-only -Wno-fatal -Wno-style -DFUNCTIONAL --top-module ceq \
 	  $(RTL) $(SIM_MACROS) $(LINT_CELLS)
+	@for lanes in $(LINT_LANES); do \
+	  verilator --lint-only -Wno-fatal -Wno-style -Werror-MULTIDRIVEN -DFUNCTIONAL --top-module ceq -GLANES=$$lanes \
+	    $(RTL) $(SIM_MACROS) $(LINT_CELLS) > /dev/null 2>&1 || { echo "lint: LANES=$$lanes fails"; exit 1; }; \
+	  echo "lint: LANES=$$lanes elaborates"; \
+	done
 
 unit:
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -233,6 +241,7 @@ own-checks: checks check-route
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) reset-check
 	$(MAKE) probe-sweep
+	$(MAKE) probe-lanes
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages
 
 signoff: gds views
@@ -242,8 +251,9 @@ signoff: gds views
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
-# Sources, bench and coverage, the slot probe, the full-size flow through
-# detailed routing and the ECO with its router and slack check, the early
-# sign-off on the placed DEF, and equivalence of the last netlist to the RTL
-ci: lint unit signoff-bench probe-sweep all early check-route final
+# Sources, bench and coverage, the slot probe at 14 lanes and below, the
+# full-size flow through detailed routing and the ECO with its router and
+# slack check, the early sign-off on the placed DEF, and equivalence of the
+# last netlist to the RTL
+ci: lint unit signoff-bench probe-sweep probe-lanes all early check-route final
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages

@@ -443,6 +443,9 @@ Bits   Field       Meaning
 31:11  fail[20:0]  memory i failed in the last run, 0 unless done
 =====  ==========  =====================================================
 
+At 16 lanes the block holds 23 memories, and the field is fail[22:0] in bits
+31:9, with bits 8:3 zero.
+
 Capture-DR loads this value into the shift stage. Shift-DR moves the stage one
 bit toward ``tap_tdo`` on each ``tck``, bit 0 first, with ``tap_tdi`` entering
 at bit 31. ``tap_tdo`` is bit 0 of the shift stage, a flop output that the TAP

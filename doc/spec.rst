@@ -524,7 +524,10 @@ at its pins, because the access time at the slow corner is 5.2 to 5.4 ns of the
 6.45 ns period. Data read in cycle t are in that register in cycle t + 2.
 
 The memories, their fail-bit index in the TAP user register and their maps are
-listed below. Address and word fields are given from the most significant bit.
+listed below for 14 lanes. Address and word fields are given from the most
+significant bit. A fail-bit index is given in terms of F, the larger of
+``PAIRS`` and 7, so the indices are the same at every lane count up to 14, and
+the 16-lane block (F = 8) has 23 fail bits.
 
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
 | Memory           | Macro        | Count | Fail    | Address              | Word                               | Words  |
@@ -533,18 +536,18 @@ listed below. Address and word fields are given from the most significant bit.
 | sample bank,     | 256x64       | 7     | b       | {carrier, m[5:0],    | {16'b0, a0 I[11:0], a0 Q[11:0], a1 | 256    |
 | pair b           |              |       |         | p}, m = chip mod 64  | I[11:0], a1 Q[11:0]}               |        |
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
-| coefficient      | 64x64        | 7     | 7 + b   | {set, carrier,       | {w_a0 I[15:0], w_a0 Q[15:0], w_a1  | 20     |
+| coefficient      | 64x64        | 7     | F + b   | {set, carrier,       | {w_a0 I[15:0], w_a0 Q[15:0], w_a1  | 20     |
 | bank, pair b     |              |       |         | k[3:0]} for tap t =  | I[15:0], w_a1 Q[15:0]}             |        |
 |                  |              |       |         | b + ``PAIRS`` k      |                                    |        |
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
-| covariance bank, | 256x48       | 4     | 14 + 2c | entry e, 0 to 249    | {re[23:0], im[23:0]}               | 250    |
-| carrier c, slot  |              |       |         |                      |                                    |        |
+| covariance bank, | 256x48       | 4     | 2F + 2c | entry e, 0 to 249    | {re[23:0], im[23:0]}               | 250    |
+| carrier c, slot  |              |       | + s     |                      |                                    |        |
 | buffer s         |              |       |         |                      |                                    |        |
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
-| channel bank,    | 256x48       | 2     | 18 + c  | {0, slot buffer,     | {re[23:0], im[23:0]}               | 128    |
-| carrier c        |              |       |         | k[3:0], u[1:0]}      |                                    |        |
+| channel bank,    | 256x48       | 2     | 2F + 4  | {0, slot buffer,     | {re[23:0], im[23:0]}               | 128    |
+| carrier c        |              |       | + c     | k[3:0], u[1:0]}      |                                    |        |
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
-| solver vectors   | 256x64       | 1     | 20      | {carrier,            | elements 2t and 2t + 1, 32 bits    | 256    |
+| solver vectors   | 256x64       | 1     | 2F + 6  | {carrier,            | elements 2t and 2t + 1, 32 bits    | 256    |
 |                  |              |       |         | vector[1:0], t[4:0]} | each, element 2t in bits 63:32     |        |
 +------------------+--------------+-------+---------+----------------------+------------------------------------+--------+
 
@@ -1295,9 +1298,12 @@ The runs are selected by the plusarg ``test`` and are listed below.
 | ``ownership``    | a set loaded and committed over the window while the solver runs                                   |
 +------------------+----------------------------------------------------------------------------------------------------+
 | ``mbist``        | BIST through the TAP user register started mid-traffic, window ERROR and drops during it, traffic  |
-|                  | after it                                                                                           |
+|                  | after it, and the clk configuration kept over ``rst_n`` alone and over ``hresetn`` followed by     |
+|                  | BIST with no register write                                                                        |
 +------------------+----------------------------------------------------------------------------------------------------+
-| ``ahb``          | register reset values and fields, the window with and without samples, ``rst_n`` held low          |
+| ``ahb``          | register reset values and fields, the window with and without samples, ``rst_n`` held low, and     |
+|                  | ``WSHIFT`` written after ``SW_COMMIT``, in the next transfer and long after, leaving the committed |
+|                  | shifts                                                                                             |
 +------------------+----------------------------------------------------------------------------------------------------+
 | ``backpressure`` | a full FIFO that loses nothing, and an overflow on each carrier                                    |
 +------------------+----------------------------------------------------------------------------------------------------+
@@ -1309,10 +1315,12 @@ The runs are selected by the plusarg ``test`` and are listed below.
 |                  | ``rst_n`` in each cycle of a window read between the clocks                                        |
 +------------------+----------------------------------------------------------------------------------------------------+
 | ``reset_ahb``    | ``hresetn`` alone mid-traffic, a write in the first cycle after it, ``hresetn`` in each hclk cycle |
-|                  | of a window read, and the same with clk at 40 ns and a read of another word after each ``hresetn`` |
+|                  | of a window read, the same with clk at 40 ns and a read of another word after each ``hresetn``,    |
+|                  | and a commit pending in clk or acknowledged across ``hresetn`` (23 offsets around its boundary)    |
 +------------------+----------------------------------------------------------------------------------------------------+
-| ``reset_tck``    | ``trst_n`` alone, a capture in the first tck cycle after it, and ``trst_n`` in each tck cycle      |
-|                  | around the Update-DR that starts BIST                                                              |
+| ``reset_tck``    | ``trst_n`` alone, a capture in the first tck cycle after it, ``trst_n`` in each tck cycle around   |
+|                  | the Update-DR that starts BIST, and captures on the 4th to 6th tck edge after ``trst_n`` during    |
+|                  | and after BIST                                                                                     |
 +------------------+----------------------------------------------------------------------------------------------------+
 | ``resets``       | all three resets together from a random point of traffic                                           |
 +------------------+----------------------------------------------------------------------------------------------------+

@@ -135,6 +135,7 @@ class Block:
         self.solve_en = False
         self.sw_own = False
         self.commit_pending = False
+        self.commit_shift = [0, 0]
         self._scram = [1, 1]
         self._wshift = [0, 0]
         self.bus_reset()
@@ -153,15 +154,17 @@ class Block:
         self.sticky = 0
         self.hclk_fresh = True
 
-    # A write of SCRAMn or WSHIFT carries the whole hclk register set to clk
+    # A write of SCRAMn or WSHIFT carries the whole hclk register set to clk.
+    # After hresetn that includes CTRL at its reset value, which unaligns.
     @property
     def scram(self):
         return self._scram
 
     @scram.setter
     def scram(self, value):
+        if self.hclk_fresh:
+            self.write_ctrl(False, False, sw_own=False)
         self._scram = list(value)
-        self.hclk_fresh = False
 
     @property
     def wshift(self):
@@ -169,8 +172,9 @@ class Block:
 
     @wshift.setter
     def wshift(self, value):
+        if self.hclk_fresh:
+            self.write_ctrl(False, False, sw_own=False)
         self._wshift = list(value)
-        self.hclk_fresh = False
 
     def core_reset(self):
         """rst_n or BIST: clk state, every bank cleared to zero."""
@@ -212,8 +216,10 @@ class Block:
         self.sw_own = sw_own
         if sw_own:
             self.drop_pending_solve()
-        if commit:
+        # The commit keeps the shifts of its own transfer, whatever WSHIFT holds later
+        if commit and not self.commit_pending:
             self.commit_pending = True
+            self.commit_shift = list(self._wshift)
 
     def window_write(self, weight_set, carrier, tap, antenna, value):
         """True for OKAY, False for ERROR."""
@@ -331,7 +337,7 @@ class Block:
         result = self.pending.pop(slot, None)
         if self.commit_pending:
             weight_set = self.next_set
-            self.shift[weight_set] = list(self.wshift)
+            self.shift[weight_set] = list(self.commit_shift)
             self.activate(weight_set)
             self.commit_pending = False
             self.sw_own = False

@@ -59,6 +59,7 @@ CTRL_SW_OWN   = 4
 CTRL_COMMIT   = 8
 
 FIFO_DEPTH = 8
+HRESETN_OFFSETS = 23
 PAUSE_CYCLES = 10 ** 6
 MAX_RECORDS = 16384
 MAX_CHIPS = 8192
@@ -452,6 +453,20 @@ def case_mbist():
     case.block.begin_core_clear()
     case.block.end_core_clear()
     case.resume()
+
+    # rst_n alone with the words paused, then no set until the next commit
+    case.block.begin_core_clear()
+    case.block.end_core_clear()
+    start_traffic(case, 30)
+    odd_mark(case)
+
+    # hresetn, then BIST while the words run, and no register write after it
+    case.block.bus_reset()
+    case.send(100)
+    case.block.begin_core_clear()
+    case.block.end_core_clear()
+    start_traffic(case, 30)
+
     second, second_shifts = weights_and_shifts(case)
     case.bring_up(second, second_shifts)
     start_traffic(case, 120)
@@ -464,6 +479,28 @@ def case_ahb():
     weights, shifts = weights_and_shifts(case)
     case.bring_up(weights, shifts)
     start_traffic(case, 400, gap=21)
+
+    # WSHIFT rewritten in the transfer after SW_COMMIT, then a realignment
+    second, second_shifts = weights_and_shifts(case)
+    case.block.write_ctrl(True, False, sw_own=True)
+    case.load_set(second, second_shifts)
+    case.block.write_ctrl(True, False, sw_own=True, commit=True)
+    case.block.wshift = [shift ^ 7 for shift in second_shifts]
+    start_traffic(case, 40)
+
+    # The first set's words back in service, WSHIFT rewritten while words flow
+    case.block.write_ctrl(True, False, sw_own=True)
+    case.block.wshift = shifts
+    case.block.write_ctrl(True, False, sw_own=True, commit=True)
+    case.send(1, pause=True)
+    case.send(1)
+    case.chips_of(10)
+    odd_mark(case)
+    case.block.wshift = [shift ^ 7 for shift in shifts]
+    case.chips_of(20)
+    case.send(1, sof=True)
+    case.send(1)
+    case.chips_of(39)
     return case
 
 
@@ -575,6 +612,24 @@ def case_reset_ahb():
     case.block.write_ctrl(True, False, sw_own=False)
     case.resume()
     start_traffic(case, 60)
+
+    # A commit pending in clk across hresetn, words paused, then a realignment
+    second, second_shifts = weights_and_shifts(case)
+    case.block.write_ctrl(True, False, sw_own=True)
+    case.load_set(second, second_shifts)
+    case.block.write_ctrl(True, False, sw_own=True, commit=True)
+    case.block.bus_reset()
+    start_traffic(case, 40)
+
+    # One commit for each hresetn offset of the testbench, which meets its
+    # realigning boundary. The next set holds the two sets in turn.
+    for point in range(HRESETN_OFFSETS):
+        _, point_shifts = case.sets[point % 2]
+        case.block.write_ctrl(True, False, sw_own=True)
+        case.block.wshift = point_shifts
+        case.block.write_ctrl(True, False, sw_own=True, commit=True)
+        case.block.bus_reset()
+        start_traffic(case, 20)
     return case
 
 

@@ -65,6 +65,14 @@ module ceq #(
   localparam int WIN   = (SPAN_OFFSETS + PAIRS - 1) / PAIRS;
   localparam int SOLVE_PAIR = (PAIRS > 2) ? 2 : PAIRS - 1;
 
+  // BIST fail bits: sample banks, coefficient banks, covariance, channel and
+  // vector banks, with room for seven pairs at any lane count
+  localparam int FAIL_PAIRS = (PAIRS > 7) ? PAIRS : 7;
+  localparam int MEMORIES   = 2 * FAIL_PAIRS + 7;
+  localparam int FAIL_COV   = 2 * FAIL_PAIRS;
+  localparam int FAIL_CHAN  = FAIL_COV + 4;
+  localparam int FAIL_VEC   = FAIL_CHAN + 2;
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -259,7 +267,7 @@ module ceq #(
       .mb_data    (mb_data),
       .mb_cmp     (mb_cmp),
       .mb_clr_fail(mb_clr_fail),
-      .fail       (mem_fail[7 + b])
+      .fail       (mem_fail[FAIL_PAIRS + b])
     );
 
     for (genvar a = 0; a < 2; a++) begin : g_lane
@@ -294,9 +302,9 @@ module ceq #(
   end
 
   // Fail bits of pairs that this lane count does not build
-  for (genvar b = PAIRS; b < 7; b++) begin : g_no_pair
-    assign mem_fail[b]     = 1'b0;
-    assign mem_fail[7 + b] = 1'b0;
+  for (genvar b = PAIRS; b < FAIL_PAIRS; b++) begin : g_no_pair
+    assign mem_fail[b]              = 1'b0;
+    assign mem_fail[FAIL_PAIRS + b] = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -556,7 +564,7 @@ module ceq #(
       .mb_data    (mb_data),
       .mb_cmp     (mb_cmp),
       .mb_clr_fail(mb_clr_fail),
-      .fail       (mem_fail[14 + k])
+      .fail       (mem_fail[FAIL_COV + k])
     );
   end
 
@@ -580,11 +588,13 @@ module ceq #(
       .mb_data    (mb_data),
       .mb_cmp     (mb_cmp),
       .mb_clr_fail(mb_clr_fail),
-      .fail       (mem_fail[18 + c])
+      .fail       (mem_fail[FAIL_CHAN + c])
     );
   end
 
-  ceq_est u_est (
+  ceq_est #(
+    .LANES (LANES)
+  ) u_est (
     .clk            (clk),
     .rst_n          (rst_core_n),
     .scan_en        (scan_en),
@@ -664,7 +674,7 @@ module ceq #(
     .mb_data    (mb_data),
     .mb_cmp     (mb_cmp),
     .mb_clr_fail(mb_clr_fail),
-    .fail       (mem_fail[20])
+    .fail       (mem_fail[FAIL_VEC])
   );
 
   ceq_solve u_solve (
@@ -790,7 +800,9 @@ module ceq #(
     .mb_clr_fail    (mb_clr_fail)
   );
 
-  ceq_tapdr u_tapdr (
+  ceq_tapdr #(
+    .MEMORIES (MEMORIES)
+  ) u_tapdr (
     .tck            (tck),
     .rst_n          (rst_tck_n),
     .tap_sel        (tap_sel),

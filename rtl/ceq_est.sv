@@ -4,7 +4,9 @@
 
 module ceq_est
   import ceq_pkg::*;
-(
+#(
+  parameter int LANES = 14
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -61,7 +63,8 @@ module ceq_est
   localparam int FIFO_DEPTH  = 4;
   localparam int FIFO_AW     = $clog2(FIFO_DEPTH);
   localparam int COUNT_W     = 4;
-  localparam int LAST_BATCH  = SLOT_CHIPS / BATCH_PERIOD - 1;
+  localparam logic [63:0] PLAN = batch_plan_of(LANES);
+  localparam int LAST_BATCH  = SLOT_CHIPS / int'(PLAN[31:0]) - 1;
   localparam int LAST_ENTRY  = COV_ENTRIES - 1;
   localparam int JUMP_INDEX  = RADIO_CHIPS - DECISION_DELAY;
 

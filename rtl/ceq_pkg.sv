@@ -21,16 +21,26 @@ package ceq_pkg;
   localparam int COV_LAGS     = 16;
   localparam int COV_ENTRIES  = 250;
   localparam int COV_SHIFT    = 11;
-  localparam int BATCH_CHIPS  = 16;
-  localparam int BATCH_PERIOD = 20;
   localparam int BANK_W       = 24;
+
+  // Covariance batch: chips and period in frames, as the frame model plans
+  function automatic logic [63:0] batch_plan_of(int lanes);
+    logic [63:0] batch_plan;
+    case (lanes)
+      6:  batch_plan = {32'd6, 32'd36};
+      8:  batch_plan = {32'd12, 32'd37};
+      10: batch_plan = {32'd15, 32'd31};
+      12: batch_plan = {32'd16, 32'd25};
+      14: batch_plan = {32'd16, 32'd20};
+      16: batch_plan = {32'd16, 32'd20};
+      default: batch_plan = {32'd16, 32'd20};
+    endcase
+    return batch_plan;
+  endfunction
 
   // Solver accumulators
   localparam int SOLVE_ACC_W  = 32;
   localparam int SOLVE_SHIFT  = 10;
-
-  // Memories and their BIST fail bits
-  localparam int MEMORIES     = 21;
 
   // Lane control word, owned by ceq_sched and ceq_lane
   localparam int CTL_FILTER   = 0;

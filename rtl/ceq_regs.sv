@@ -346,12 +346,14 @@ module ceq_regs #(
   logic        commit_new_h;
   logic [17:0] scram_h [2];
   logic [4:0]  wshift_h [2];
+  logic [4:0]  commit_shift_h [2];
   logic [4:0]  sticky_h;
   logic [15:0] smp_drop_h;
   logic [3:0]  slot_h;
   logic [11:0] chip_slot_h;
   logic [15:0] cov_batch_h;
   logic        cfg_dirty;
+  logic        cfg_written;
 
   logic [17:0] wmask;
   logic [17:0] wbits;
@@ -409,12 +411,15 @@ module ceq_regs #(
       scram_h[1]    <= SCRAM_RESET;
       wshift_h[0]   <= '0;
       wshift_h[1]   <= '0;
+      commit_shift_h[0] <= '0;
+      commit_shift_h[1] <= '0;
       sticky_h      <= '0;
       smp_drop_h    <= '0;
       slot_h        <= '0;
       chip_slot_h   <= '0;
       cov_batch_h   <= '0;
       cfg_dirty     <= 1'b0;
+      cfg_written   <= 1'b0;
     end else begin
 
       // CTRL
@@ -453,6 +458,12 @@ module ceq_regs #(
         wshift_h[1] <= (wshift_h[1] & ~wmask[12:8]) | wbits[12:8];
       end
 
+      // Shifts of the committed set, kept apart from later WSHIFT writes
+      if (commit_request) begin
+        commit_shift_h[0] <= wshift_h[0];
+        commit_shift_h[1] <= wshift_h[1];
+      end
+
       // STATUS sticky bits, a new event wins over a clear
       if (wr_status) begin
         sticky_h <= (sticky_h & ~wbits[12:8]) | (snap_valid_h ? snap_events_h[4:0] : 5'd0);
@@ -471,8 +482,14 @@ module ceq_regs #(
       end
 
       // Configuration to send. hresetn alone sends nothing, so the clk
-      // domain keeps the configuration last sent until the next write.
-      if (wr_ctrl || wr_scram0 || wr_scram1 || wr_wshift || taken_h || core_ready_rise_h) begin
+      // domain keeps the configuration last sent until the next write. Until
+      // then a commit taken or CORE_READY rising leaves the reset values of
+      // these registers unsent.
+      if (wr_ctrl || wr_scram0 || wr_scram1 || wr_wshift) begin
+        cfg_written <= 1'b1;
+      end
+      if (wr_ctrl || wr_scram0 || wr_scram1 || wr_wshift || (taken_h && commit_h) ||
+          (core_ready_rise_h && cfg_written)) begin
         cfg_dirty <= 1'b1;
       end else if (cfg_launch) begin
         cfg_dirty <= 1'b0;
@@ -606,8 +623,8 @@ module ceq_regs #(
       p_commit_new     <= commit_new_h;
       p_scram[0]       <= scram_h[0];
       p_scram[1]       <= scram_h[1];
-      p_wshift[0]      <= wshift_h[0];
-      p_wshift[1]      <= wshift_h[1];
+      p_wshift[0]      <= commit_shift_h[0];
+      p_wshift[1]      <= commit_shift_h[1];
     end else if (win_launch) begin
       p_window         <= 1'b1;
       p_write          <= ap_write;
@@ -819,6 +836,10 @@ module ceq_regs #(
         cfg_solve_en  <= c_solve_en;
         cfg_scram[0]  <= c_scram[0];
         cfg_scram[1]  <= c_scram[1];
+      end
+
+      // Shifts change only with the commit that uses them
+      if (cfg_apply && c_commit_new) begin
         cfg_wshift[0] <= c_wshift[0];
         cfg_wshift[1] <= c_wshift[1];
       end

@@ -127,21 +127,6 @@ module ceq_sched
   localparam int QUEUE      = (FILTER_END > MIN_WORD_GAP) ? 6 : 4;
   localparam int JOBS       = 16;
 
-  // Covariance batch: chips and period in frames, as the frame model plans
-  function automatic logic [63:0] batch_plan_of(int lanes);
-    logic [63:0] batch_plan;
-    case (lanes)
-      6:  batch_plan = {32'd6, 32'd36};
-      8:  batch_plan = {32'd12, 32'd37};
-      10: batch_plan = {32'd15, 32'd31};
-      12: batch_plan = {32'd16, 32'd25};
-      14: batch_plan = {32'd16, 32'd20};
-      16: batch_plan = {32'd16, 32'd20};
-      default: batch_plan = {32'd16, 32'd20};
-    endcase
-    return batch_plan;
-  endfunction
-
   localparam logic [63:0] PLAN = batch_plan_of(LANES);
   localparam int BCHIPS   = int'(PLAN[63:32]);
   localparam int BPERIOD  = int'(PLAN[31:0]);

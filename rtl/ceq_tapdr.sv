@@ -2,7 +2,9 @@
 // ceq_tapdr.sv : MBIST user data register on the TAP
 // ============================================================================
 
-module ceq_tapdr (
+module ceq_tapdr #(
+  parameter int MEMORIES = 21
+) (
   input  logic        tck,
   input  logic        rst_n,
   input  logic        tap_sel,
@@ -14,7 +16,7 @@ module ceq_tapdr (
   output logic        bist_start_req,
   input  logic        bist_busy,
   input  logic        bist_done,
-  input  logic [20:0] mem_fail
+  input  logic [MEMORIES-1:0] mem_fail
 );
 
   // --------------------------------------------------------------------------
@@ -28,18 +30,20 @@ module ceq_tapdr (
   logic        status_done;
   logic        done_seen;
   logic        report_done;
-  logic [20:0] fail_hold;
+  logic [MEMORIES-1:0] fail_hold;
 
+  // The copies of the clk state are not reset by trst_n, so the first
+  // capture after its release already shows busy, done and the fail bits.
   ceq_sync u_sync_busy (
     .clk   (tck),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (bist_busy),
     .q     (busy_sync)
   );
 
   ceq_sync u_sync_done (
     .clk   (tck),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (bist_done),
     .q     (done_sync)
   );
@@ -49,15 +53,10 @@ module ceq_tapdr (
   assign report_done = status_done & done_seen;
 
   // Fail bits are taken once, on the first cycle that done is seen
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
-      done_seen <= 1'b0;
-      fail_hold <= '0;
-    end else begin
-      done_seen <= status_done;
-      if (status_done && !done_seen) begin
-        fail_hold <= mem_fail;
-      end
+  always_ff @(posedge tck) begin
+    done_seen <= status_done;
+    if (status_done && !done_seen) begin
+      fail_hold <= mem_fail;
     end
   end
 
@@ -68,8 +67,8 @@ module ceq_tapdr (
   logic [31:0] shift_reg;
   logic [31:0] capture_word;
 
-  assign capture_word = {report_done ? fail_hold : 21'd0,
-                         8'd0,
+  assign capture_word = {report_done ? fail_hold : {MEMORIES{1'b0}},
+                         {(29 - MEMORIES){1'b0}},
                          report_done & ~|fail_hold,
                          report_done,
                          status_busy};

@@ -74,6 +74,11 @@ module ceq_tb;
   localparam real SLOW_CLK_NS = 40.0;
   localparam int  SLOW_SWEEP  = 32;
 
+  // hclk cycles from the boundary of a commit to hresetn, swept. The reset_ahb
+  // vectors hold one commit for each offset.
+  localparam int HRESETN_EARLIEST = -4;
+  localparam int HRESETN_LATEST   = 18;
+
   localparam int MEMORIES    = 21;
   localparam int SET_WORDS   = 129;
   localparam int MAX_SETS    = 8;
@@ -790,10 +795,44 @@ module ceq_tb;
       fail($sformatf("STATUS %08h after BIST: still aligned or a set valid", value));
     end
 
+    config_kept_in_clk();
     reg_write(SMP_DROP, 32'h0);
     bring_up(1);
     u_source.resume();
     end_checks();
+  endtask
+
+  // No register is written from rst_n to the last STATUS check. After rst_n
+  // alone CORE_READY rising resends the configuration to clk. After hresetn
+  // the hclk registers hold their reset values, so BIST must leave the clk
+  // copy alone. Both times the next smp_sof must align the block again.
+  task automatic config_kept_in_clk();
+    logic [31:0] result;
+
+    // rst_n alone, words paused
+    pulse_rst_n(RST_N_MIN);
+    wait_core_ready();
+    repeat (40) @(negedge hclk);
+    u_source.resume();
+    u_source.wait_mark(2);
+    reg_expect(STATUS, 32'h1 << CORE_READY | 32'h1 << ALIGNED, 32'h13,
+               "aligned again after rst_n without a register write");
+
+    // hresetn, then BIST while the words run
+    pulse_hresetn(HRESETN_MIN);
+    repeat (40) @(negedge hclk);
+    u_tap.scan(32'h1, 1'b1, 1'b0);
+    poll_bist(result);
+    if (passed_memories(result) != MEMORIES) begin
+      fail($sformatf("BIST after hresetn: %08h", result));
+    end
+    wait_core_ready();
+    repeat (40) @(negedge hclk);
+    u_source.wait_paused();
+    u_source.resume();
+    u_source.wait_paused();
+    reg_expect(STATUS, 32'h1 << CORE_READY | 32'h1 << ALIGNED, 32'h13,
+               "aligned again after hresetn and then BIST without a register write");
   endtask
 
   // --------------------------------------------------------------------------
@@ -883,6 +922,7 @@ module ceq_tb;
         fail($sformatf("next set read back %08h, expected %08h", value, pattern));
       end
     end
+    wshift_after_commit();
     end_checks();
 
     // rst_n held low: the window refuses, the registers answer
@@ -899,6 +939,33 @@ module ceq_tb;
     rst_n = 1'b1;
     wait_core_ready();
     reg_expect(SMP_DROP, 32'h0, 32'hFFFF, "SMP_DROP after a word during rst_n");
+  endtask
+
+  // The committed set keeps the shifts that WSHIFT held when SW_COMMIT was
+  // written. Both commits are taken at a realigning smp_sof.
+  task automatic wshift_after_commit();
+    logic [31:0] shifts;
+    int weight_set;
+
+    // Rewritten in the next transfer, words paused
+    u_source.wait_paused();
+    load_set(1, weight_set);
+    shifts = set_words[SET_WORDS + 128];
+    reg_write(CTRL, meta[META_CTRL] | SW_OWN | SW_COMMIT);
+    reg_write(WSHIFT, shifts ^ 32'h0707, 1'b1);
+    reg_expect(CTRL, meta[META_CTRL] | SW_OWN | SW_COMMIT, 32'hF, "commit pending after a WSHIFT write");
+    u_source.resume();
+
+    // Rewritten some 500 clk cycles after the commit, words flowing
+    u_source.wait_paused();
+    reg_expect(STATUS, 32'(weight_set) << ACTIVE_SET | 32'h3, 32'h7, "the first commit taken");
+    shifts = set_words[128];
+    reg_write(CTRL, meta[META_CTRL] | SW_OWN);
+    reg_write(WSHIFT, shifts);
+    reg_write(CTRL, meta[META_CTRL] | SW_OWN | SW_COMMIT);
+    u_source.resume();
+    u_source.wait_mark(1);
+    reg_write(WSHIFT, shifts ^ 32'h0707);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1110,8 +1177,63 @@ module ceq_tb;
     end
     reg_write(CTRL, ENABLE);
     u_source.resume();
+    hresetn_commit();
     end_checks();
     hresetn_slow_clock();
+  endtask
+
+  // A commit pending in clk must survive hresetn and be taken at the next
+  // boundary, and the block must then run on with the new set. No register
+  // is written between hresetn and the STATUS check.
+  task automatic hresetn_commit();
+    logic [31:0] value;
+    int weight_set;
+    int set_index;
+    realtime boundary;
+
+    // hresetn while the words pause, long before the boundary
+    u_source.wait_paused();
+    reg_write(CTRL, ENABLE | SW_OWN);
+    load_set(1, weight_set);
+    reg_write(CTRL, ENABLE | SW_OWN | SW_COMMIT);
+    repeat (40) @(negedge hclk);
+    pulse_hresetn(HRESETN_MIN);
+    repeat (40) @(negedge hclk);
+    u_source.resume();
+    repeat (200) @(negedge hclk);
+    check_commit_kept(weight_set, "words paused at hresetn");
+
+    // hresetn from 4 hclk cycles before the realigning boundary to 18 after,
+    // while the commit's acknowledge can be on its way to hclk. The earliest
+    // offset comes last, so that the sticky bits at the end are exact.
+    for (int offset = HRESETN_LATEST; offset >= HRESETN_EARLIEST; offset--) begin
+      u_source.wait_paused();
+      set_index = (HRESETN_LATEST - offset) % 2;
+      status_read(value);
+      weight_set = value[ACTIVE_SET] ? 0 : 1;
+      reg_write(CTRL, ENABLE | SW_OWN);
+      reg_write(WSHIFT, set_words[set_index * SET_WORDS + 128]);
+      reg_write(CTRL, ENABLE | SW_OWN | SW_COMMIT);
+      repeat (40) @(negedge hclk);
+
+      // The smp_sof word is taken resume_gap clk cycles after the resume
+      @(negedge clk);
+      boundary = $realtime + (u_source.resume_gap + 0.5) * clk_period;
+      u_source.resume();
+      #(boundary + offset * hclk_period - $realtime);
+      pulse_hresetn(HRESETN_MIN);
+      repeat (60) @(negedge hclk);
+      check_commit_kept(weight_set, $sformatf("hresetn at %0d hclk cycles from the boundary", offset));
+    end
+  endtask
+
+  task automatic check_commit_kept(input int weight_set, input string what);
+    logic [31:0] value;
+    status_read(value);
+    if (value[2:0] !== {1'(weight_set), 2'b11}) begin
+      fail($sformatf("STATUS %08h after a commit across hresetn, %s: expected aligned with set %0d active",
+                     value, what, weight_set));
+    end
   endtask
 
   // clk runs at 40 ns, the shift-mode rate, so that the 16-cycle guard can
@@ -1195,14 +1317,34 @@ module ceq_tb;
       join
       poll_idle();
     end
+
+    // trst_n during a run and after it
     u_tap.scan(32'h1, 1'b1, 1'b0);
+    repeat (10) @(negedge tck);
+    capture_after_trst_n(32'h0000_0001, "BIST running");
     poll_bist(result);
     if (passed_memories(result) != MEMORIES) begin
       fail($sformatf("BIST after the trst_n tests: %08h", result));
     end
+    capture_after_trst_n(result, "BIST done");
     bring_up(1);
     u_source.resume();
     end_checks();
+  endtask
+
+  // The TAP controller needs Test-Logic-Reset, Run-Test/Idle and
+  // Select-DR-Scan, so its first Capture-DR ends at the 4th rising tck edge
+  // after the release
+  task automatic capture_after_trst_n(input logic [31:0] expected, input string what);
+    for (int edge_count = 4; edge_count <= 6; edge_count++) begin
+      pulse_trst_n(TRST_N_MIN);
+      repeat (edge_count - 1) @(negedge tck);
+      u_tap.scan(32'h0, 1'b0, 1'b1);
+      if (u_tap.captured !== expected) begin
+        fail($sformatf("TAP register %08h at the rising tck edge %0d after trst_n, %s, expected %08h",
+                       u_tap.captured, edge_count, what, expected));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------

@@ -29,20 +29,22 @@ module ceq_tb_source #(
   int  pauses;
   int  releases;
   int  skip_to;
+  int  resume_gap;
   bit  paused;
   bit  done;
   event changed;
 
   initial begin
-    smp_valid = 1'b0;
-    smp_sof   = 1'b0;
-    smp_data  = '0;
-    last_mark = 0;
-    pauses    = 0;
-    releases  = 0;
-    skip_to   = 0;
-    paused    = 1'b0;
-    done      = 1'b0;
+    smp_valid  = 1'b0;
+    smp_sof    = 1'b0;
+    smp_data   = '0;
+    last_mark  = 0;
+    pauses     = 0;
+    releases   = 0;
+    skip_to    = 0;
+    resume_gap = 0;
+    paused     = 1'b0;
+    done       = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -167,6 +169,7 @@ module ceq_tb_source #(
         smp_valid <= 1'b0;
         smp_sof   <= 1'b0;
         pauses++;
+        resume_gap = int'(record[111:96]);
         paused = 1'b1;
         -> changed;
         while (releases < pauses) begin

@@ -1,8 +1,10 @@
 // ============================================================================
-// slot_probe_tb.sv : solver start slot at a constant word spacing
+// slot_probe_tb.sv : solver start slot and first chips per slot
 // ============================================================================
 
-module slot_probe_tb;
+module slot_probe_tb #(
+  parameter int LANES = 14
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,18 +13,27 @@ module slot_probe_tb;
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam logic [11:0] CTRL   = 12'h004;
-  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] CTRL      = 12'h004;
+  localparam logic [11:0] STATUS    = 12'h008;
+  localparam logic [11:0] SCRAM0    = 12'h010;
+  localparam logic [11:0] SCRAM1    = 12'h014;
+  localparam logic [11:0] COV_BATCH = 12'h020;
 
   localparam logic [31:0] ENABLE   = 32'h1;
   localparam logic [31:0] SOLVE_EN = 32'h2;
 
+  localparam int SET_VALID    = 1;
+  localparam int SOLVE_BUSY   = 3;
   localparam int CORE_READY   = 4;
   localparam int REGISTER     = 0;
   localparam int MIN_WORD_GAP = 20;
   localparam int SLOT_CHIPS   = 2560;
   localparam int SLOT_WORDS   = 2 * SLOT_CHIPS;
   localparam int MAX_SLOTS    = 14;
+  localparam int FIRST_CHIP   = 2 * SLOT_CHIPS;
+  localparam int LATENCY_MAX  = 11 + 2 * ((64 + LANES - 1) / LANES);
+  localparam int COV_CHIP     = 28;
+  localparam int POLL_IDLE    = 4;
 
   // Solver states as encoded in ceq_solve
   localparam logic [1:0] SOLVE_RUN = 2'd1;
@@ -31,13 +42,37 @@ module slot_probe_tb;
   // Options
   // --------------------------------------------------------------------------
 
-  int gap   = MIN_WORD_GAP;
-  int slots = 2;
+  // The spacing is kept in hundredths of a cycle, so 20.18 gives words 20 and
+  // 21 cycles apart with a mean of 20.18.
+  real         gap_value = MIN_WORD_GAP;
+  longint      gap_centi;
+  int          slots     = 2;
+  logic [31:0] scram [2];
+  bit          scram_set [2];
 
   initial begin
-    void'($value$plusargs("gap=%d", gap));
+    void'($value$plusargs("gap=%f", gap_value));
     void'($value$plusargs("slots=%d", slots));
+    scram_set[0] = $value$plusargs("scram0=%h", scram[0]);
+    scram_set[1] = $value$plusargs("scram1=%h", scram[1]);
+    gap_centi = longint'($rtoi(gap_value * 100.0 + 0.5));
   end
+
+  function automatic string gap_text();
+    return (gap_centi % 100 == 0) ? $sformatf("%0d", gap_centi / 100) :
+                                    $sformatf("%0d.%02d", gap_centi / 100, gap_centi % 100);
+  endfunction
+
+  // Batch period P for each lane count
+  function automatic int batch_period(input int lanes);
+    case (lanes)
+      6:       return 36;
+      8:       return 37;
+      10:      return 31;
+      12:      return 25;
+      default: return 20;
+    endcase
+  endfunction
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -99,7 +134,9 @@ module slot_probe_tb;
   logic        tap_tdo;
   logic [7:0]  scan_out;
 
-  ceq dut (
+  ceq #(
+    .LANES (LANES)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .smp_valid   (smp_valid),
@@ -267,6 +304,133 @@ module slot_probe_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Port observations
+  // --------------------------------------------------------------------------
+
+  // A STATUS read is credited to the slot of the last word driven
+  int     words_fed         = 0;
+  int     cov_marks         = 0;
+  int     cov_reads         = 0;
+  int     cov_count   [MAX_SLOTS];
+  int     status_reads[MAX_SLOTS];
+  int     busy_reads  [MAX_SLOTS];
+  longint valid_cycle       = -1;
+  int     valid_drops       = 0;
+  longint chip_first  [2]   = '{-1, -1};
+  int     chips       [2]   = '{0, 0};
+
+  initial begin
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      cov_count[s]    = -1;
+      status_reads[s] = 0;
+      busy_reads[s]   = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (chp_valid[c] === 1'b1) begin
+        if (chip_first[c] < 0) begin
+          chip_first[c] = cycle;
+        end
+        chips[c]++;
+      end
+    end
+  end
+
+  // COV_BATCH is read once a slot, at chip 28, so that two reads a slot apart
+  // differ by the batches of one slot at any word spacing.
+  task automatic poll();
+    int slot_fed;
+    forever begin
+      if (cov_reads < cov_marks) begin
+        u_ahb.transfer(1'b0, COV_BATCH, 32'h0, REGISTER);
+        cov_count[cov_reads] = int'(u_ahb.rdata[15:0]);
+        cov_reads++;
+      end else begin
+        u_ahb.transfer(1'b0, STATUS, 32'h0, REGISTER);
+        slot_fed = (words_fed > 0) ? (words_fed - 1) / SLOT_WORDS : 0;
+        if (slot_fed < MAX_SLOTS) begin
+          status_reads[slot_fed]++;
+          if (u_ahb.rdata[SOLVE_BUSY] === 1'b1) begin
+            busy_reads[slot_fed]++;
+          end
+        end
+        if (u_ahb.rdata[SET_VALID] === 1'b1 && valid_cycle < 0) begin
+          valid_cycle = cycle;
+        end else if (u_ahb.rdata[SET_VALID] !== 1'b1 && valid_cycle >= 0) begin
+          valid_drops++;
+        end
+        repeat (POLL_IDLE) @(negedge hclk);
+      end
+    end
+  endtask
+
+  // Port checks, the first failure or an empty string
+  function automatic string port_reason();
+    longint odd_cycle;
+    longint next_cycle;
+    int chips_out;
+    int expected;
+
+    if (busy_reads[0] != 0) begin
+      return $sformatf("STATUS.SOLVE_BUSY read 1 in slot 0, %0d of %0d reads", busy_reads[0],
+                       status_reads[0]);
+    end
+    if (slots >= 2 && busy_reads[1] == 0) begin
+      return $sformatf("STATUS.SOLVE_BUSY never read 1 in slot 1, %0d reads", status_reads[1]);
+    end
+    if (slots < 2) begin
+      return "";
+    end
+
+    // Set and chips from the odd word of chip 5,120
+    odd_cycle  = u_source.drives[2 * FIRST_CHIP + 1];
+    next_cycle = u_source.drives[2 * FIRST_CHIP + 3];
+    if (valid_cycle < 0) begin
+      return "STATUS.SET_VALID never read 1";
+    end
+    if (valid_cycle < odd_cycle) begin
+      return $sformatf("STATUS.SET_VALID read 1 at cycle %0d, before chip 5,120 at cycle %0d",
+                       valid_cycle, odd_cycle);
+    end
+    if (valid_cycle > next_cycle) begin
+      return $sformatf("STATUS.SET_VALID first read 1 at cycle %0d, after chip 5,121 at cycle %0d",
+                       valid_cycle, next_cycle);
+    end
+    if (valid_drops != 0) begin
+      return $sformatf("STATUS.SET_VALID read 0 again %0d times", valid_drops);
+    end
+
+    chips_out = slots * SLOT_CHIPS + 32 - FIRST_CHIP;
+    for (int c = 0; c < 2; c++) begin
+      if (chip_first[c] < 0) begin
+        return $sformatf("chp%0d_valid never high", c);
+      end
+      if (chip_first[c] < odd_cycle || chip_first[c] > odd_cycle + LATENCY_MAX) begin
+        return $sformatf("first chip on chp%0d at cycle %0d, expected %0d to %0d", c, chip_first[c],
+                         odd_cycle, odd_cycle + LATENCY_MAX);
+      end
+      if (chips[c] != chips_out) begin
+        return $sformatf("%0d chips on chp%0d, expected %0d", chips[c], c, chips_out);
+      end
+    end
+
+    // Covariance batches of each whole slot
+    expected = SLOT_CHIPS / batch_period(LANES);
+    for (int s = 0; s < slots; s++) begin
+      if (cov_count[s] < 0 || cov_count[s + 1] < 0) begin
+        return $sformatf("COV_BATCH not read in slot %0d", cov_count[s] < 0 ? s : s + 1);
+      end
+      if (((cov_count[s + 1] - cov_count[s]) & 16'hFFFF) != expected) begin
+        return $sformatf("COV_BATCH advanced %0d in slot %0d, expected %0d",
+                         (cov_count[s + 1] - cov_count[s]) & 16'hFFFF, s, expected);
+      end
+    end
+    return "";
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Report
   // --------------------------------------------------------------------------
 
@@ -278,8 +442,9 @@ module slot_probe_tb;
     string verdict;
     string reason;
     longint next_first;
+    longint odd_cycle;
 
-    $display("gap %0d clk cycles per word, %0d slots fed", gap, slots);
+    $display("gap %s clk cycles per word, %0d slots fed, %0d lanes", gap_text(), slots, LANES);
     $display("slot  chip0_cycle  ready_cycle  in_slot  chip  ready_lead  start_slot  end_cycle  end_slot  active_cycle  active_slot  outcome");
     for (int s = 0; s < slots; s++) begin
       next_first = slot_first[s + 1];
@@ -292,28 +457,48 @@ module slot_probe_tb;
     end
     $display("SOLVE_LATE events: %0d", late_events);
 
-    // The first slot's pilots are solved in slot 1 and apply from slot 2
-    reason = "";
+    // Seen at the ports
+    $display("slot  status_reads  solve_busy_1  cov_batch_chip28  batches");
+    for (int s = 0; s <= slots && s < MAX_SLOTS; s++) begin
+      $display("%4d  %12d  %12d  %16s  %7s", s, status_reads[s], busy_reads[s], number(cov_count[s]),
+               (s == slots || cov_count[s] < 0 || cov_count[s + 1] < 0) ? "-" :
+               $sformatf("%0d", (cov_count[s + 1] - cov_count[s]) & 16'hFFFF));
+    end
+    odd_cycle = (slots >= 2) ? u_source.drives[2 * FIRST_CHIP + 1] : -1;
+    $display("chip 5,120 odd word at cycle %s, SET_VALID first read 1 at cycle %s",
+             number(odd_cycle), number(valid_cycle));
+    for (int c = 0; c < 2; c++) begin
+      $display("chp%0d: %0d chips, first at cycle %s, latency %s (budget %0d)", c, chips[c],
+               number(chip_first[c]),
+               (chip_first[c] < 0 || odd_cycle < 0) ? "-" : $sformatf("%0d", chip_first[c] - odd_cycle),
+               LATENCY_MAX);
+    end
+
+    // The first slot's pilots are solved in slot 1 and apply from slot 2,
+    // checked at the ports first
+    reason = port_reason();
     if (u_ahb.errors != 0) begin
       reason = u_ahb.first_error;
-    end else if (ready_cycle[0] < 0) begin
-      reason = "slot 0 never became ready";
-    end else if (start_slot[0] != 1) begin
-      reason = $sformatf("solve of slot 0 started in slot %0d, expected slot 1, %s at cycle %s in slot %s",
-                         start_slot[0], outcome[0], number(end_cycle[0]), number(end_slot[0]));
-    end else if (outcome[0] != "finished") begin
-      reason = $sformatf("solve of slot 0 %s at cycle %s in slot %s", outcome[0],
-                         number(end_cycle[0]), number(end_slot[0]));
-    end else if (slots >= 2 && active_at[0] != 2) begin
-      reason = $sformatf("set of slot 0 active in slot %0d, expected slot 2", active_at[0]);
-    end else if (late_events != 0) begin
-      reason = $sformatf("SOLVE_LATE raised %0d times at a constant spacing", late_events);
+    end else if (reason == "") begin
+      if (ready_cycle[0] < 0) begin
+        reason = "slot 0 never became ready";
+      end else if (start_slot[0] != 1) begin
+        reason = $sformatf("solve of slot 0 started in slot %0d, expected slot 1, %s at cycle %s in slot %s",
+                           start_slot[0], outcome[0], number(end_cycle[0]), number(end_slot[0]));
+      end else if (outcome[0] != "finished") begin
+        reason = $sformatf("solve of slot 0 %s at cycle %s in slot %s", outcome[0],
+                           number(end_cycle[0]), number(end_slot[0]));
+      end else if (slots >= 2 && active_at[0] != 2) begin
+        reason = $sformatf("set of slot 0 active in slot %0d, expected slot 2", active_at[0]);
+      end else if (late_events != 0) begin
+        reason = $sformatf("SOLVE_LATE raised %0d times at a constant spacing", late_events);
+      end
     end
 
     if (reason == "") begin
-      verdict = $sformatf("PROBE PASS: gap %0d, solve of slot 0 started in slot 1 and finished", gap);
+      verdict = $sformatf("PROBE PASS: gap %s, solve of slot 0 started in slot 1 and finished", gap_text());
     end else begin
-      verdict = $sformatf("PROBE FAIL: gap %0d, %s", gap, reason);
+      verdict = $sformatf("PROBE FAIL: gap %s, %s", gap_text(), reason);
     end
     $display("%s", verdict);
   endtask
@@ -324,9 +509,12 @@ module slot_probe_tb;
 
   initial begin
     logic [95:0] data;
+    longint spacing;
 
-    if (gap < MIN_WORD_GAP || slots < 1 || slots > MAX_SLOTS - 2) begin
-      $display("PROBE FAIL: gap %0d or slots %0d outside 20 or more and 1 to %0d", gap, slots,
+    // Wait for the options, which another initial block reads at time 0
+    #0;
+    if (gap_centi < 100 * MIN_WORD_GAP || slots < 1 || slots > MAX_SLOTS - 2) begin
+      $display("PROBE FAIL: gap %s or slots %0d outside 20 or more and 1 to %0d", gap_text(), slots,
                MAX_SLOTS - 2);
       $finish;
     end
@@ -340,21 +528,36 @@ module slot_probe_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // Enable and solve
+    // Scrambling codes, enable and solve
     do begin
       u_ahb.transfer(1'b0, STATUS, 32'h0, REGISTER);
     end while (u_ahb.rdata[CORE_READY] !== 1'b1 && !u_ahb.hung);
+    if (scram_set[0]) begin
+      u_ahb.transfer(1'b1, SCRAM0, scram[0], REGISTER);
+    end
+    if (scram_set[1]) begin
+      u_ahb.transfer(1'b1, SCRAM1, scram[1], REGISTER);
+    end
     u_ahb.transfer(1'b1, CTRL, ENABLE | SOLVE_EN, REGISTER);
     wait (dut.cfg_enable === 1'b1 && dut.cfg_solve_en === 1'b1);
+    fork
+      poll();
+    join_none
 
-    // Chip 0 of slot 0 with smp_sof, then constant spacing. The words run on
+    // Chip 0 of slot 0 with smp_sof, then the set spacing. The words run on
     // for 32 chips past the last slot to see that slot's ready pulse.
     data = {$urandom, $urandom, $urandom};
     u_source.drive_word(data, 1'b1);
-    for (int word = 1; word < slots * SLOT_WORDS + 64; word++) begin
-      repeat (gap - 2) @(negedge clk);
+    words_fed = 1;
+    for (longint word = 1; word < slots * SLOT_WORDS + 64; word++) begin
+      spacing = (word * gap_centi) / 100 - ((word - 1) * gap_centi) / 100;
+      repeat (spacing - 2) @(negedge clk);
       data = {$urandom, $urandom, $urandom};
       u_source.drive_word(data, 1'b0);
+      words_fed++;
+      if (word % SLOT_WORDS == 2 * COV_CHIP) begin
+        cov_marks++;
+      end
     end
     repeat (200) @(negedge clk);
 

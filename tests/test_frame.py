@@ -13,12 +13,12 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import frame  # noqa: E402
 
-SCHED_RTL = ROOT / "rtl" / "ceq_sched.sv"
+PLAN_RTL = ROOT / "rtl" / "ceq_pkg.sv"
 
 
 def rtl_batch_table():
-    """Batch size and period per lane count as the scheduler states them."""
-    text = SCHED_RTL.read_text()
+    """Batch size and period per lane count as the RTL package states them."""
+    text = PLAN_RTL.read_text()
     rows = re.findall(r"(\d+)\s*:\s*batch_plan\s*=\s*\{\s*32'd(\d+)\s*,"
                       r"\s*32'd(\d+)\s*\}", text)
     return {int(lanes): (int(chips), int(period))
