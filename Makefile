@@ -183,9 +183,10 @@ check-density: $(BUILD)/final.gds
 
 checks: check-decap check-spares check-utilization check-notch check-density
 
-# Router markers and extracted slack after the ECO stage, against the pending list
+# Router markers of the final routed database and extracted slack after the
+# ECO stage, against the pending list
 check-route: $(BUILD)/12_eco.odb
-	python3 scripts/check_route.py $(BUILD)/11_route_drc.rpt $(BUILD)/12_eco.log signoff/pending
+	python3 scripts/check_route.py $(BUILD)/12_eco_drc.rpt $(BUILD)/12_eco.log signoff/pending
 
 # ---------------------------------------------------------------- picture and checks
 $(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/picture.tcl

@@ -123,9 +123,8 @@ proc eco_round {round} {
   global_connect
   check_placement -verbose
 
-  detailed_route -output_drc $build/12_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-  check_antennas -report_file $build/12_eco_antenna.rpt
-  detailed_route -check_only -output_drc $build/12_eco_drc.rpt
+  detailed_route -output_drc $build/12_eco_round${round}_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  check_antennas -report_file $build/12_eco_round${round}_antenna.rpt
 }
 
 # ---------------------------------------------------------------- rounds
@@ -145,6 +144,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   report_scenes round$round
 }
 puts "eco: [expr {$round - 1}] rounds of repair"
+
+# ---------------------------------------------------------------- route check
+# The whole routed database is checked whether or not a round ran, so the
+# route check reads the markers of what is handed on.
+file delete -force $build/12_eco_drc.rpt
+drt::check_drc -output_file $build/12_eco_drc.rpt
 
 write_db  $build/12_eco.odb
 write_def $build/12_eco.def

@@ -47,7 +47,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # ---------------------------------------------------------------- macro pins
 [[timing.macro_pin]]
 name   = ["*u_macro/A_DOUT*"]
-reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 64 fF that their tables reach"
+reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 64 fF that their tables reach; the SDC holds these pins to 64 fF"
 
 # ---------------------------------------------------------------- structure
 [[allow]]
