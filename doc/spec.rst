@@ -42,7 +42,8 @@ derivation of the sizes and margins, the physical plan and the test structures.
 --------------
 
 The sizes below follow from ``LANES``. The block is built and tested at
-``LANES`` = 14, and all units elaborate for any even value from 6 to 16.
+``LANES`` = 14. Every even value from 6 to 16 elaborates with no net driven
+twice, and the slot timeline is also tested at 6, 8, 10 and 12 lanes.
 
 ================  ============================================================  =================
 Name              Definition                                                    Value at 14 lanes

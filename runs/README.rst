@@ -43,6 +43,7 @@ Run  Stage reached                 Die (um)    Cells     WNS (ns)  TNS (ns)  Hol
 21   GDS, fill out of the notch    4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
 22   GDS, die area as the L        4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
 23   GDS, Metal3 gap fill          4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
+24   GDS, four RTL faults mended   4170x2780   167,211   +0.089    0.000     +0.094     327       5.476        faults
 ===  ============================  ==========  ========  ========  ========  =========  ========  ===========  ===============
 
 Run 1's slack is the synthesis estimate with ideal wires, before any repair.
@@ -65,7 +66,9 @@ sign-off runs of record closing, sections 14 and 15. Run 23 is run 22's ECO
 database with the final stage of commit 80934c1, which adds Metal3 fill in the
 gaps that the grid filler leaves (record closing, section 16); its netlist is
 run 22's byte for byte, and it is what the committed flow builds. It had the
-whole sign-off run of record closing, section 17.
+whole sign-off run of record closing, section 17. Run 24 is commit 9a35cb4,
+the RTL of commit cc23ae9 with the route check and the SRAM output limit of
+that commit, built from an empty build folder (record faults).
 
 The early sign-off on run 6's placed DEF (commit a26146e, ``make ci`` from an
 empty home) passed sdc 31/31, constrained 26/26 and exceptions 3/3 in every
