@@ -81,6 +81,15 @@ reason    = "next-state logic rebuilt by layout repair, or registers that synthe
 registers = ["u_est.group_fresh*", "u_est.engine_fresh", "u_est.chan_men_q*", "u_est.chan_wen_q*", "u_out.head_sof*"]
 reason    = "group_fresh is held as its complement in a reset flop, and the check fails it and the registers that it feeds (run 18: seven next states, chp0_sof, chp1_sof and the channel banks' A_MEN and A_WEN); equal from reset by the project's own sequential proof"
 
+# Arrays written at a computed index: the check's reading of the RTL flattens
+# each into one vector (sums_seen[17]), while synthesis keeps every word
+# (sums_seen[1][7]), so no bit of them pairs by name. Run 24's rtl check found
+# 80 RTL registers with no partner, all in these arrays or in the lists above,
+# and 68 next states behind them different.
+[[retimed]]
+registers = ["u_sched.sums_seen", "u_est.outstanding", "u_sched.skid"]
+reason    = "arrays written at a computed index, flattened by the check's RTL reading and kept word by word by synthesis, so their bits have no partner by name (run 24); equal from reset by the project's own sequential proof"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
