@@ -120,3 +120,124 @@ EQUIVALENT), ``make scan-check`` (8 chains of 4,281 or 4,282 flops),
 layers), the decap, spare and utilization checks, and ``make check-density``.
 
 The routed picture of the README is run 24's (``make picture-routed``).
+
+4 Whole sign-off run
+====================
+
+The whole sign-off run on run 24 (``signoff run signoff/ceq.toml -j 3 --record
+--out build/signoff/run24``) started at 01:16, 58 minutes into the session,
+and ran beside the own checks of section 3 for its first 25 minutes. Memory
+peaked at 47.9 GB of 48, with the command's own process at 26 GB and two
+KLayout DRC runs beside it. It ended at 05:17, 4 h 1 min in, with the verdict
+below. The seconds are from its start.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ceq (not signed off): 27 passed; failed: rtl; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+============  ==========  ============================================================
+Check         Result      Figure
+============  ==========  ============================================================
+lock          pass        2 of 2
+design        pass        14 of 14
+size          pass        2 of 2
+structure     pass        7 of 7
+equiv         pass        6 of 6 (467 s)
+coverage      pass        3 of 3
+crossings     pass        10 of 10
+antenna       pass        1 of 1
+lvs           pass        12 of 12 (4,545 s)
+grid          pass        7 of 7
+bench         pass        17 of 17
+placement     pass        3 of 3
+gatesim       pass        24 of 24
+drc           open        3 of 9 (6,443 s); front, back and wells: 0 markers; Metal3
+                          36.02% of the L (M3.j passes); only the six window rules fail,
+                          in 52 windows that overlap the notch
+power         pass        5 of 5
+parasitics    pass        3 of 3
+electrical    pass        28 of 28; 1,248 A_DOUT pins held to 64 fF
+corners       pass        15 of 15
+slack         pass        63 of 63
+mutants       pass        2 of 2 (8,372 s); survivors 2, 5, 23 and 32 of all modules
+                          and 104 of control, the same five as in runs 22 and 23
+macros        pass        15 of 15
+rtl           fail        5 of 7 (8,941 s); see below
+ir            pass        2 of 2
+exceptions    pass        3 of 3
+constrained   pass        26 of 26
+clocks        pass        33 of 33
+sdc           pass        31 of 31 (10,989 s)
+routing       pass        6 of 6 (14,434 s), three tile sizes
+goals         pass        3 of 3
+============  ==========  ============================================================
+
+Worst setup and hold per mode and corner, and the static drop, from the run's
+report (``report.json``, checks slack and ir), are listed below.
+
+======  ================  ==============  =============
+Mode    Corner            Setup (ns)      Hold (ns)
+======  ================  ==============  =============
+func    slow 1.08 V 125C  +0.066          +0.266
+func    typ 1.20 V 25C    +1.543          +0.165
+func    fast 1.32 V -40C  +2.255          +0.097
+shift   slow 1.08 V 125C  +18.760         +0.264
+shift   typ 1.20 V 25C    +19.178         +0.156
+shift   fast 1.32 V -40C  +19.412         +0.097
+mbist   slow 1.08 V 125C  +0.066          +0.264
+mbist   typ 1.20 V 25C    +1.543          +0.156
+mbist   fast 1.32 V -40C  +2.255          +0.097
+======  ================  ==============  =============
+
+.. code-block:: text
+
+   drop/VDD pass 1.342 % (at most 1.6), 16.1 mV at clkbuf_11_55__f_clk (248.14, 2331.77)
+   drop/VSS pass 0.97467 % (at most 1.6), 11.7 mV at clkbuf_10_58_0_clk (248.597, 2336.34)
+
+``--record`` wrote the run's 17 main figures to ``runs/signoff.csv``: among
+them 167,190 synthesized cells as the check counts them, setup +0.066 ns,
+hold +0.097 ns and 346.8 mW at the workload.
+
+The window rules fail as the deck counts them, each in windows that overlap
+the notch. Its own figure for each window, over the part inside the L, is
+given below, and ``make check-density`` passed on the same GDS (lowest
+28.16% on Activ, 52 windows).
+
+.. code-block:: text
+
+   AFil.g2  9 windows  28.2 to 40.4% over the part inside the L
+   M1Fil.h  9 windows  35.9 to 42.1%
+   M2Fil.h 10 windows  32.9 to 51.1%
+   M3Fil.h  9 windows  38.1 to 52.7%
+   M4Fil.h  8 windows  39.7 to 66.8%
+   M5Fil.h  7 windows  42.6 to 54.4%
+
+The rtl check got further than on runs 22 and 23. Its random cycles now move
+the registers behind the retimed list, so the pending row for that item had
+nothing left under it. It failed on next states instead:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 7 items passed, 8941 s
+           fail registers: 68 of 34611 registers' next states differ from the RTL:
+           g_pair[0].g_lane[0].u_lane.ctl_q[11], ... and 63 more
+           fail pending/run: nothing fails under the pending row ceq:rtl:run: remove the row
+           note: 80 registers of the RTL have no partner: u_sched.res_booked[51],
+           u_sched.res_booked[55], u_est.outstanding[7], u_est.outstanding[3],
+           u_sched.sums_seen[1] and 75 more
+
+Every one of the 80 registers without a partner lies in an array that is
+written at a computed index. The check's reading of the RTL flattens such an
+array into one vector (``u_sched.sums_seen[17]``), while synthesis keeps
+every word (``u_sched.sums_seen[1][7]``). Of them, ``u_sched.sums_seen``,
+``u_est.outstanding`` and ``u_sched.skid`` were not on the retimed list, and
+the 68 next states that differ are registers fed from them (lane 0 and 1
+control, the pair 0 operand queue, the estimator's FIFO and slot flags). The
+three arrays are now listed under ``[[retimed]]``, and the ``ceq:rtl:run``
+row is gone from ``signoff/pending``. ``make equiv`` proves the routed
+netlist equal to the RTL from reset with all of them in it.
+
+A run of the rtl check alone with the new list beside the whole run was
+ended twice by a memory guard, which stopped it when the machine had less
+than 6 or 5 GB free, at 04:16 and 04:43. It was started again alone at 05:17
+(``signoff run signoff/ceq.toml -j 3 --only rtl --out build/signoff/rtl24``).
