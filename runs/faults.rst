@@ -241,6 +241,6 @@ A run of the rtl check alone with the new list beside the whole run was
 ended twice by a memory guard, which stopped it when the machine had less
 than 6 or 5 GB free, at 04:16 and 04:43. It was started again alone at 05:17
 (``signoff run signoff/ceq.toml -j 3 --only rtl --out build/signoff/rtl24``),
-passed its proof stage at 05:50 with points left for its random cycles, and had
-not ended at 06:10, when the session's work was handed over. Its verdict is
-not known, so the rtl check stands failed on run 24.
+ended its proof stage at 05:50 with no counterexample and points left for its
+random cycles, and had not ended at 06:10, when the session's work was handed
+over. Its verdict is not known, so the rtl check stands failed on run 24.
