@@ -241,6 +241,12 @@ A run of the rtl check alone with the new list beside the whole run was
 ended twice by a memory guard, which stopped it when the machine had less
 than 6 or 5 GB free, at 04:16 and 04:43. It was started again alone at 05:17
 (``signoff run signoff/ceq.toml -j 3 --only rtl --out build/signoff/rtl24``),
-ended its proof stage at 05:50 with no counterexample and points left for its
-random cycles, and had not ended at 06:10, when the session's work was handed
-over. Its verdict is not known, so the rtl check stands failed on run 24.
+and passed on the same netlist in 51 minutes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3055 s
+           note: not a full proof: 1393 of 109157 compare points rest on 20000 random cycles
+
+With that list every check of the whole run passes but drc, whose failures
+are all on the pending list. A whole run with the list has not been made.

@@ -23,7 +23,8 @@ fed from one of three arrays written at a computed index (`u_sched.sums_seen`, `
 The check's reading of the RTL flattens such an array into one vector, while synthesis keeps each word, so no bit of
 them has a partner. They are now listed as retimed in `signoff/ceq.toml`, like the arrays before them, and the
 project's own sequential proof (`make equiv`) shows the routed netlist equal to the RTL from reset with them in it.
-The rtl check has not yet passed with that list. drc is open: its front- and back-end rules and wells find no marker,
+The rtl check alone on the same netlist then passed 7 of 7 (`signoff run signoff/ceq.toml -j 3 --only rtl`, 51
+minutes, 1,393 of 109,157 compare points on 20,000 random cycles); a whole run with the new list has not been made. drc is open: its front- and back-end rules and wells find no marker,
 Metal3 holds 36.02% of the L (M3.j passes), and only six window rules fail, in 52 windows of 800 um on Activ and
 Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its whole area, counting the notch as
 empty, while its own figure for each, over the part inside the L, reads 28.2% or more against 25%. Those six rows in
@@ -65,7 +66,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Global Metal3 density (M3.j) | 35% or more | 36.02% (35.54% in run 23) | sign-off run 24 |
 | Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.16% (Activ), highest 66.76% (Metal4), 52 windows | run 24, `make check-density` |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 24, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | fail: outputs, clocks, resets and macro inputs proved equal; 68 next states differ behind three arrays that the check cannot pair by name, now listed as retimed; not yet passed with that list | sign-off run 24 |
+| RTL against the routed netlist (sign-off) | match | whole run: fail, 68 next states behind three arrays that the check cannot pair by name; with them listed as retimed, pass 7 of 7 (1,393 of 109,157 compare points on 20,000 random cycles) | sign-off run 24, and `--only rtl` on run 24 |
 | Routing check (sign-off) | no marker, open or short | pass, 6 of 6 | sign-off runs 23 and 24 |
 | Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 24 |
 
