@@ -128,15 +128,21 @@ $(BUILD)/13_final.odb: $(BUILD)/final.stamp
 	$(LAYOUT) flow/final.tcl > $(BUILD)/13_final.log 2>&1 || (tail -20 $(BUILD)/13_final.log; exit 1)
 
 # The GDS is streamed from the final DEF with the cells' and SRAMs' layouts
-$(BUILD)/final.gds: $(BUILD)/13_final.odb scripts/def2gds.py flow/settings.tcl
+$(BUILD)/gds.stamp: $(BUILD)/13_final.odb FORCE
+	$(call stamp,$(BUILD)/final.def scripts/def2gds.py flow/settings.tcl)
+
+$(BUILD)/views.stamp: $(BUILD)/13_final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/views.tcl $(LATE) $(SDC))
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
 	python3 scripts/def2gds.py $(BUILD)/final.def $@ $(FLOW_HOME)/platforms/ihp-sg13g2 flow/settings.tcl \
 	  > $(BUILD)/final_gds.log 2>&1 || (tail -20 $(BUILD)/final_gds.log; exit 1)
 
 # Hand-off views, one session a corner
-$(BUILD)/views/ceq_slow.lib: $(BUILD)/13_final.odb flow/views.tcl $(LATE) $(SDC)
+$(BUILD)/views/ceq_slow.lib: $(BUILD)/views.stamp
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || (tail -20 $(BUILD)/views_slow.log; exit 1)
 
-$(BUILD)/views/ceq_fast.lib: $(BUILD)/13_final.odb flow/views.tcl $(LATE) $(SDC)
+$(BUILD)/views/ceq_fast.lib: $(BUILD)/views.stamp
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || (tail -20 $(BUILD)/views_fast.log; exit 1)
 
 # The abstract's obstructions are cut back to the L, so the notch stays free

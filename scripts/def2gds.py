@@ -116,7 +116,10 @@ def main():
     die_area.clear()
     die_area.insert(outline)
 
-    layout.write(out_path)
+    # No write dates in the stream, so that the same DEF gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out_path, options)
     print(f"def2gds: wrote {out_path}, top cell {top.name}, {len(used)} cells")
 
 
