@@ -236,6 +236,15 @@ lint:
 unit:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
+# The solver's SINR loss against floating-point CG at every lane count, 450
+# channel draws each (Specification, section 2.5); fails over a stated bound
+LOSS_JOBS ?= 4
+.PHONY: loss
+loss:
+	mkdir -p build
+	cd model && OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 loss.py --jobs $(LOSS_JOBS) > ../build/loss.log 2>&1; \
+	  status=$$?; grep '^LOSS' ../build/loss.log || tail -20 ../build/loss.log; exit $$status
+
 signoff-bench:
 	signoff run signoff/ceq.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bench
 
@@ -262,5 +271,5 @@ signoff: gds views
 # full-size flow through detailed routing and the ECO with its router and
 # slack check, the early sign-off on the placed DEF, and equivalence of the
 # last netlist to the RTL
-ci: lint unit signoff-bench probe-sweep probe-lanes all early check-route final
+ci: lint unit loss signoff-bench probe-sweep probe-lanes all early check-route final
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages

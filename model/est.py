@@ -166,12 +166,18 @@ def _stream_array(s, first, count):
     return re, im
 
 
-def batch_covariance(s, first_chip):
-    """Exact batch sums, [batch][entry], before any saturation."""
+def batch_covariance(s, first_chip, plan=(BATCH_CHIPS, BATCH_PERIOD)):
+    """Exact batch sums, [batch][entry], before any saturation.
+
+    plan is the batch (B chips, period P frames) of the lane count, 16 / 20 at
+    14 lanes; batch j covers the slot-relative chips [Pj, Pj + B).
+    """
+    batch_chips, period = plan
+    batches = SLOT_CHIPS // period
     history = COV_LAGS - 1
     re, im = _stream_array(s, first_chip - history, SLOT_CHIPS + history)
-    chips = np.array([history + BATCH_PERIOD * j + i
-                      for j in range(BATCHES) for i in range(BATCH_CHIPS)])
+    chips = np.array([history + period * j + i
+                      for j in range(batches) for i in range(batch_chips)])
     sums = []
     for lag, u, v in covariance_entries():
         a_re = re[u, chips]
@@ -180,15 +186,15 @@ def batch_covariance(s, first_chip):
         b_im = im[v, chips - lag]
         p_re = rnd11(a_re * b_re + a_im * b_im)
         p_im = rnd11(a_im * b_re - a_re * b_im)
-        p_re = p_re.reshape(BATCHES, BATCH_CHIPS).sum(axis=1)
-        p_im = p_im.reshape(BATCHES, BATCH_CHIPS).sum(axis=1)
+        p_re = p_re.reshape(batches, batch_chips).sum(axis=1)
+        p_im = p_im.reshape(batches, batch_chips).sum(axis=1)
         sums.append([complex(int(x), int(y)) for x, y in zip(p_re, p_im)])
-    return [[sums[e][j] for e in range(COV_ENTRIES)] for j in range(BATCHES)]
+    return [[sums[e][j] for e in range(COV_ENTRIES)] for j in range(batches)]
 
 
-def slot_covariance(s, first_chip):
+def slot_covariance(s, first_chip, plan=(BATCH_CHIPS, BATCH_PERIOD)):
     """Slot sums of the 250 entries, saturated to 24 bits per component."""
-    batches = batch_covariance(s, first_chip)
+    batches = batch_covariance(s, first_chip, plan)
     totals = [sum(batch[e] for batch in batches) for e in range(COV_ENTRIES)]
     return [saturate_complex(z) for z in totals]
 
