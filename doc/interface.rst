@@ -212,9 +212,11 @@ below, with the wait states before an ERROR.
 | ``ACTIVE_SET``, also while           |                                      | transfer                             |
 | ``SET_VALID`` = 0                    |                                      |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
-| window access waiting when           | ERROR, unless clk served it before   | at most 5 after the event            |
-| ``CORE_READY`` falls or ``rst_n`` is | the event, in which case it          |                                      |
-| asserted                             | completes OKAY                       |                                      |
+| window access waiting when           | ERROR, unless clk served it two or   | at most 5 after the event            |
+| ``CORE_READY`` falls or ``rst_n`` is | more hclk cycles before the event,   |                                      |
+| asserted                             | in which case it completes OKAY. One |                                      |
+|                                      | served less than two hclk cycles     |                                      |
+|                                      | before the event gets either.        |                                      |
 +--------------------------------------+--------------------------------------+--------------------------------------+
 | window read, or allowed window write | OKAY                                 | see below                            |
 +--------------------------------------+--------------------------------------+--------------------------------------+
@@ -573,10 +575,11 @@ Specification, section 7.3.
 | ``rst_n``   | AHB registers    | Served normally throughout.                                                             |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
 | ``rst_n``   | AHB window       | An access waiting at assertion gets ERROR within 5 hclk cycles, even if ``rst_n`` stays |
-|             |                  | low, unless clk served it before the assertion, in which case it completes OKAY. It is  |
+|             |                  | low. One that clk served two or more hclk cycles before the assertion completes OKAY,   |
+|             |                  | and one served less than that before it gets either; a write that gets ERROR may have   |
+|             |                  | been made, and the clear then overwrites it. An access that clk has not served is       |
 |             |                  | answered and discarded in clk after release. Accesses get ERROR until ``CORE_READY``    |
-|             |                  | reads 1. If ``rst_n`` meets the cycle in which the scheduler serves an access, the      |
-|             |                  | access can be made in clk and still get ERROR, and the clear then overwrites it.        |
+|             |                  | reads 1.                                                                                |
 +-------------+------------------+-----------------------------------------------------------------------------------------+
 | ``rst_n``   | TAP              | Served normally. A run is aborted, and Capture-DR shows busy = 0 and done = 0. A start  |
 |             |                  | request not yet taken runs after the clear.                                             |

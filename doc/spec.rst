@@ -241,10 +241,36 @@ negative). The length of a vector is the largest length of its parts.
 |                        | weights are 0 and sh = 0 when gamma is not positive.                                         |
 +------------------------+----------------------------------------------------------------------------------------------+
 
-With these rules the output SINR of the fixed-point solver stays within 0.1 dB
-of floating-point eight-iteration conjugate gradient on the same R and h. The
-model's loss run over 18 channel cases (static, Pedestrian A and Vehicular A at
-0, 10 and 20 dB, two seeds each) shows at most 0.015 dB.
+With these rules the output SINR of the fixed-point solver stays within the
+bound below of floating-point eight-iteration conjugate gradient on the same R
+and h, by lane count and SNR. Each bound is the largest loss of the model's loss
+run (``make loss``) rounded up to 0.01 dB. The run takes 450 channel draws at
+each lane count (static, Pedestrian A and Vehicular A at 0, 10 and 20 dB, 50
+seeds each), sums R over the batches of that lane count's plan (section 3.4)
+and h over the whole slot, measures the SINR over the next three slots, and
+fails when a loss exceeds its bound. 16 lanes have the batch plan of 14 lanes
+and the same figures.
+
+=====  =====  =====  =====  ==========================  ========================
+LANES  0 dB   10 dB  20 dB  Draws over 0.1 dB (of 450)  Chips in R a slot
+=====  =====  =====  =====  ==========================  ========================
+6      0.11   0.15   11.82  11                          426
+8      0.01   0.06   0.10   0                           828
+10     0.01   0.01   0.08   0                           1,230
+12     0.01   0.02   0.16   2                           1,632
+14     0.01   0.01   0.23   1                           2,048
+16     0.01   0.01   0.23   1                           2,048
+=====  =====  =====  =====  ==========================  ========================
+
+R is summed from lag products over the batch chips rather than formed as a Gram
+matrix, so it need not be positive definite, and conjugate gradient on it is
+sensitive to rounding. In the draw that loses most at 6 lanes (Pedestrian A,
+20 dB, seed 31) R has 16 negative eigenvalues, the smallest -2.1% of the
+largest (-0.04% with the 2,048 chips of 14 lanes), and the fixed-point iteration
+meets p^H q <= 0 in its last two iterations, where the divide gives zero and x
+stays. 8 of the 150 draws at 6 lanes and 20 dB lose more than 1 dB. The 6-lane covariance also
+limits the equalizer itself: over the 20 dB draws the mean output SINR of
+floating-point conjugate gradient is 0.7 dB at 6 lanes and 8.5 dB at 14 lanes.
 
 2.6 Word widths and rounding
 ----------------------------
@@ -821,17 +847,19 @@ because the kit's macro model does not.
 +-------+-----------------------------------------------------------------------------------------+------------------+
 | 9     | functional port enabled before ``CORE_READY`` = 1                                       | 1                |
 +-------+-----------------------------------------------------------------------------------------+------------------+
-| total | ``CORE_READY`` low                                                                      | 2,829 (18.25 us) |
+| 10    | ``CORE_READY``, a register set from the sequencer's state, rises one cycle after step 9 | 1                |
++-------+-----------------------------------------------------------------------------------------+------------------+
+| total | ``CORE_READY`` low, steps 2 to 10                                                       | 2,829 (18.25 us) |
 +-------+-----------------------------------------------------------------------------------------+------------------+
 
 The 64-word memories skip addresses 64 to 255, so each memory gets March C-
 over its own depth in the same pass. The collar compares the registered read
 data two cycles after each read against the solid background of that read,
 and any mismatch sets the memory's sticky fail bit. Fail bits are cleared when a
-run starts and change only during step 5. Done rises after step 9, so the fail
-bits are stable whenever done is 1.
+run starts and change only during step 5. Done rises with ``CORE_READY`` at the
+end of step 10, so the fail bits are stable whenever done is 1.
 
-After step 9 the block behaves as after ``rst_n``. BIST keeps the clk copy of
+After step 10 the block behaves as after ``rst_n``. BIST keeps the clk copy of
 the configuration. At the highest input rate BIST drops about 140 sample words.
 After ``rst_n`` the same sequence runs without step 5.
 
