@@ -113,3 +113,36 @@ probe-random: $(RANDOM_BINARY)
 	cat $(RANDOM_DIR)/logs/seed*.log | grep '^RANDOM seed' | sort -k3 -n > $(RANDOM_DIR)/counts.txt; \
 	moved=$$(awk '{ for (i = 1; i <= NF; i++) if ($$i == "ctl_q") { v = $$(i + 1); sub(",", "", v); if (v + 0 > 0) n++ } } END { print n + 0 }' $(RANDOM_DIR)/counts.txt); \
 	echo "RANDOM $$moved of $(RANDOM_SEEDS) seeds moved lane 0's ctl_q"; exit $$failed
+
+# ---------------------------------------------------------------- ENABLE cleared
+# tests/enable_probe_tb.sv: the control run, then ENABLE cleared at each of
+# ENABLE_CLEARS clk cycles into the solve of slot 14 (products 0, 7 and 15,
+# the output stage, and after the solve ends) and set again ENABLE_OFF cycles
+# later. The set made active is compared with the model's set from
+# tests/enable_probe_ref.py. Every run must print PROBE PASS.
+ENABLE_DIR    ?= build/probe_enable
+ENABLE_CLEARS ?= 2000 49000 96000 98000 100000
+ENABLE_OFF    ?= 2000
+ENABLE_BINARY := $(ENABLE_DIR)/obj/Venable_probe_tb
+
+$(ENABLE_BINARY): $(PROBE_RTL) tests/enable_probe_tb.sv tb/ceq_tb_source.sv tb/ceq_tb_ahb.sv $(PROBE_CELLS)
+	mkdir -p $(ENABLE_DIR)
+	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module enable_probe_tb --timescale 1ns/1ps -j $(PROBE_THREADS) --output-split 4000 \
+	  --Mdir $(ENABLE_DIR)/obj -o Venable_probe_tb \
+	  $(PROBE_RTL) $(PROBE_MACROS) $(PROBE_CELLS) tests/enable_probe_tb.sv tb/ceq_tb_source.sv tb/ceq_tb_ahb.sv \
+	  > $(ENABLE_DIR)/build.log 2>&1 || (tail -40 $(ENABLE_DIR)/build.log; exit 1)
+
+.PHONY: probe-enable
+probe-enable: $(ENABLE_BINARY)
+	mkdir -p $(ENABLE_DIR)/logs
+	@failed=0; for clear in control $(ENABLE_CLEARS); do \
+	  log=$(ENABLE_DIR)/logs/$$clear.log; \
+	  args="+scram0=$(PROBE_SCRAM0) +scram1=$(PROBE_SCRAM1) +off=$(ENABLE_OFF) +verilator+error+limit+1000000"; \
+	  args="$$args +dump=$(ENABLE_DIR)/logs/$$clear +model=tests/enable_probe_ref.py"; \
+	  if [ $$clear != control ]; then args="$$args +clear=$$clear"; fi; \
+	  $(ENABLE_BINARY) $$args > $$log 2>&1; \
+	  grep -q '^PROBE' $$log || echo "PROBE FAIL: $$clear, no verdict" >> $$log; \
+	  grep '^PROBE' $$log; \
+	  grep -q '^PROBE PASS' $$log || failed=1; \
+	done; exit $$failed
