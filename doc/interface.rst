@@ -305,8 +305,9 @@ Bit  Field          Access                                     Function
 
 While ``ENABLE`` is 0 the block stays unaligned, no frames run and the FIFOs
 drain. A chip whose frame runs when ``ENABLE`` falls may be output or
-discarded, on each carrier alone. Setting it to 1 makes the block wait for the
-next ``smp_sof``.
+discarded, on each carrier alone. A running solve is abandoned when ``ENABLE``
+falls, and ``STATUS.SOLVE_BUSY`` then reads 0. Setting it to 1 makes the block
+wait for the next ``smp_sof``.
 
 A write of 1 to ``SW_COMMIT`` is taken only if ``SW_OWN`` is 1 after that
 write, the hclk copy of ``CORE_READY`` is 1 (not consulted during the 16-cycle

@@ -658,12 +658,13 @@ and the lanes at 14 and 13 pair-cycles a frame, carrier 0's set was complete
 sets are therefore complete about 70 frames before the boundary that activates
 them.
 
-The solver abandons a slot when a realignment occurs, when ``CTRL.SOLVE_EN`` is
-cleared, or when slot s + 2 starts. It then issues no further read, lane
-request or weight write. Clearing ``CTRL.ENABLE`` abandons a running solve or
-lets it run on, and a set completed since the last boundary becomes active at
-the first frame after the next alignment. A slot that is ready while
-``SOLVE_EN`` is 0 is ignored.
+The solver abandons a slot when the block loses alignment (``CTRL.ENABLE``
+cleared), when a realignment occurs, when ``CTRL.SOLVE_EN`` is cleared, or when
+slot s + 2 starts. It then issues no further read, lane request or weight
+write. The lanes drop their work and the estimator reuses the covariance
+buffers from the next alignment on, so a solve cannot run on without them. A
+set completed since the last boundary becomes active at the first frame after
+the next alignment. A slot that is ready while ``SOLVE_EN`` is 0 is ignored.
 
 6.3 Weight sets
 ---------------

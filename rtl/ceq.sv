@@ -683,6 +683,7 @@ module ceq #(
     .scan_en       (scan_en),
     .core_ready    (core_ready),
     .cfg_solve_en  (cfg_solve_en),
+    .in_aligned    (st_aligned),
     .in_realign    (in_realign),
     .in_slot       (in_slot),
     .in_chip_slot  (in_chip_slot),

@@ -10,6 +10,7 @@ module ceq_solve
   input  logic                     scan_en,
   input  logic                     core_ready,
   input  logic                     cfg_solve_en,
+  input  logic                     in_aligned,
   input  logic                     in_realign,
   input  logic [3:0]               in_slot,
   // verilator lint_off UNUSEDSIGNAL
@@ -116,7 +117,8 @@ module ceq_solve
   logic       begin_solve;
 
   assign begin_solve = (state == S_IDLE) && slot_ready && cfg_solve_en && core_ready;
-  assign abandon     = (state == S_RUN) && (in_realign || !cfg_solve_en || (in_slot != slot_q));
+  // The lanes drop their work and the covariance buffer is reused once alignment is lost
+  assign abandon     = (state == S_RUN) && (!in_aligned || in_realign || !cfg_solve_en || (in_slot != slot_q));
   assign clear       = !core_ready || abandon || begin_solve;
   assign busy        = (state == S_RUN);
 

@@ -436,6 +436,7 @@ module enable_probe_tb #(
       if (dut.u_solve.abandon || dut.u_solve.finish) begin
         outcome       = dut.u_solve.finish ? "finished" :
                         dut.u_solve.in_realign ? "abandoned, realign" :
+                        !dut.st_aligned ? "abandoned, unaligned" :
                         !dut.u_solve.cfg_solve_en ? "abandoned, SOLVE_EN" : "abandoned, slot change";
         outcome_cycle = cycle;
         outcome_where = where_text();
