@@ -258,6 +258,7 @@ own-checks: checks check-route
 	$(MAKE) reset-check
 	$(MAKE) probe-sweep
 	$(MAKE) probe-lanes
+	$(MAKE) probe-enable
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages
 
 signoff: gds views
@@ -267,9 +268,9 @@ signoff: gds views
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
-# Sources, bench and coverage, the slot probe at 14 lanes and below, the
-# full-size flow through detailed routing and the ECO with its router and
-# slack check, the early sign-off on the placed DEF, and equivalence of the
-# last netlist to the RTL
-ci: lint unit loss signoff-bench probe-sweep probe-lanes all early check-route final
+# Sources, the solver loss run, bench and coverage, the slot probe at 14 lanes
+# and below, the ENABLE probe, the full-size flow through detailed routing and
+# the ECO with its router and slack check, the early sign-off on the placed DEF,
+# and equivalence of the last netlist to the RTL
+ci: lint unit loss signoff-bench probe-sweep probe-lanes probe-enable all early check-route final
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_STAGES=$(BUILD)/stages
