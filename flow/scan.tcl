@@ -143,27 +143,18 @@ proc first_stage {inst} {
   regexp {(^|\.)stage1(\W|$)} [string map {\\ {}} [$inst getName]]
 }
 
-# A synchronizer's first stage must feed its second stage alone, so it ends no
-# chain and feeds no lockup latch. At such a place it trades with the nearest
-# flop before it that is none.
-proc clear_place {flops place} {
-  set inst [lindex $flops $place]
-  if {![first_stage $inst]} {
-    return $flops
-  }
-  for {set index [expr {$place - 1}]} {$index > 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
-  return [lreplace [lreplace $flops $place $place [lindex $flops $index]] $index $index $inst]
-}
-
 set hclk_net [port_net hclk]
 set tie_high ""
 foreach chain [lsort -integer [dict keys $chains]] {
   set flops [dict get $chains $chain]
   if {![llength $flops]} continue
 
-  set flops [clear_place $flops [expr {[llength $flops] - 1}]]
-  if {$chain == $scan_hclk_chain && [llength $bus_flops]} {
-    set flops [clear_place $flops [expr {[llength $bus_flops] - 1}]]
+  # A synchronizer's first stage never ends a chain: it trades places with the
+  # nearest flop before it that is none
+  set last [lindex $flops end]
+  if {[first_stage $last]} {
+    for {set index [expr {[llength $flops] - 2}]} {$index > 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
+    set flops [lreplace [lreplace $flops end end [lindex $flops $index]] $index $index $last]
   }
 
   set previous [port_net scan_in\[$chain\]]

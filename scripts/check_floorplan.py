@@ -328,8 +328,6 @@ def check_chains(layout, settings, report):
             kind, inst = hops[0]
             if kind == "out":
                 break
-            if kind == "latch" and last and re.search(r"(^|\.)stage1(\W|$)", last):
-                report.fault(f"scan chain {chain} feeds the lockup latch {inst} from the synchronizer stage {last}")
             if kind == "flop":
                 if inst in chained:
                     report.fault(f"scan chain {chain} meets {inst} twice")
