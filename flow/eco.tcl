@@ -82,6 +82,70 @@ proc advance_macro_clocks {} {
   }
 }
 
+# ---------------------------------------------------------------- scan order
+# A synchronizer's first stage must feed its second stage alone. Where the
+# placement order puts one in front of the lockup latch, it trades places
+# with the flop before it in the chain, which changes three scan nets.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc first_stage {inst} {
+  regexp {(^|\.)stage1(\W|$)} [string map {\\ {}} [$inst getName]]
+}
+
+proc clear_lockup {} {
+  global build scan_lockup
+  set block [ord::get_db_block]
+  set changed {}
+  global_route -start_incremental
+  foreach latch [$block getInsts] {
+    if {[[$latch getMaster] getName] ne $scan_lockup} {
+      continue
+    }
+    set latch_d [$latch findITerm D]
+    set stage_net [$latch_d getNet]
+    set stage [driver_of $stage_net]
+    if {$stage eq "NULL" || ![first_stage $stage]} {
+      continue
+    }
+    set stage_scd [$stage findITerm SCD]
+    set before_net [$stage_scd getNet]
+    set before [driver_of $before_net]
+    if {$before eq "NULL" || [first_stage $before]} {
+      error "eco: no flop to trade with [$stage getName] in front of [$latch getName]"
+    }
+    set before_scd [$before findITerm SCD]
+    if {$before_scd eq "NULL"} {
+      error "eco: [$stage getName] is fed through [$before getName], not from a flop"
+    }
+    set feed_net [$before_scd getNet]
+    puts "eco: [$stage getName] trades places with [$before getName] in front of [$latch getName]"
+
+    foreach iterm [list $latch_d $stage_scd $before_scd] {
+      $iterm disconnect
+    }
+    $stage_scd  connect $feed_net
+    $before_scd connect $stage_net
+    $latch_d    connect $before_net
+    lappend changed $feed_net $stage_net $before_net
+  }
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[llength $changed]} {
+    detailed_route -output_drc $build/12_eco_scan_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  }
+}
+
 # ---------------------------------------------------------------- one round
 # Fillers and decap give way to new and resized cells and come back after.
 # Every other cell is locked, so only the repaired nets are routed again. The
@@ -131,6 +195,7 @@ proc eco_round {round} {
 # Rounds go on while setup comes within half its margin, hold within half its
 # margin or a capacitance limit is broken, up to eco_rounds. The scaled
 # extraction read setup 23 ps better than sign-off on run 19.
+clear_lockup
 extracted_slack before
 report_scenes before
 puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" [worst_slack -max] [worst_slack -min]]
