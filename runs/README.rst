@@ -44,6 +44,9 @@ Run  Stage reached                 Die (um)    Cells     WNS (ns)  TNS (ns)  Hol
 22   GDS, die area as the L        4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
 23   GDS, Metal3 gap fill          4170x2780   167,728   +0.060    0.000     +0.100     67        5.505        closing
 24   GDS, four RTL faults mended   4170x2780   167,211   +0.089    0.000     +0.094     327       5.476        faults
+25   GDS, solve abandon mended     4170x2780   167,026   +0.117    0.000     +0.095     78        5.461        enable
+26   ECO, 1 router marker left     4170x2780   167,026   +0.080    0.000     +0.088     77        n/a          enable
+27   GDS, lockup feed in the ECO   4170x2780   167,026   +0.117    0.000     +0.095     78        5.461        enable
 ===  ============================  ==========  ========  ========  ========  =========  ========  ===========  ===============
 
 Run 1's slack is the synthesis estimate with ideal wires, before any repair.
@@ -68,7 +71,13 @@ gaps that the grid filler leaves (record closing, section 16); its netlist is
 run 22's byte for byte, and it is what the committed flow builds. It had the
 whole sign-off run of record closing, section 17. Run 24 is commit 9a35cb4,
 the RTL of commit cc23ae9 with the route check and the SRAM output limit of
-that commit, built from an empty build folder (record faults).
+that commit, built from an empty build folder (record faults). Run 25 is the
+RTL of commit 5732a00, in which the solver abandons a solve when alignment is
+lost, with run 24's flow; its scan chain 7 fed the lockup latch from a
+synchronizer's first stage. Run 26 (commit bd1a142) moved that stage in the
+scan stage and kept one router marker; its own checks were not run. Run 27
+(commit 3fda7c6) repeats run 25 and clears the latch's feed in the ECO stage,
+and it is what the committed flow builds (record enable).
 
 The early sign-off on run 6's placed DEF (commit a26146e, ``make ci`` from an
 empty home) passed sdc 31/31, constrained 26/26 and exceptions 3/3 in every

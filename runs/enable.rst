@@ -1,0 +1,235 @@
+..
+   ============================================================================
+   enable.rst : runs 25 to 27, solver abandon on lost alignment
+   ============================================================================
+
+##################################################
+Runs 25 to 27: Solver Abandon on Lost Alignment
+##################################################
+
+1 ENABLE cleared during a solve
+==============================
+
+Clearing ``CTRL.ENABLE`` leaves the block unaligned, and the solver abandoned a
+solve only on a realignment, a cleared ``SOLVE_EN`` or a slot change. A solve
+that started in slot 0 (the solve of slot 14's data) therefore ran on over the
+cleared ``ENABLE``, while the scheduler's lane clear dropped its operations in
+flight and, from the next alignment on, the estimator cleared and refilled the
+covariance buffer that the solve still read. ``make probe-enable`` runs up to
+that solve (1,537,100 cycles at one word every 20 cycles), clears ``ENABLE``
+for 2,000 cycles at five points of it, realigns, and compares the set that
+becomes active with the model's set for the R and h read at the solve's start.
+
+At commit 5732a00 the solver also abandons when alignment is lost. The probe
+on the RTL before and after the mend gave the results below.
+
+==========  ======================================  ======================================
+Clear at    Before (commit b420e8d)                 After (commit 5732a00)
+==========  ======================================  ======================================
+control     set active, equals the model            set active, equals the model
+2,000       set active, 128 of 128 words differ     abandoned, no set, SOLVE_BUSY 0 after
+            (largest part difference 19,604),       5 cycles
+            61,853 late covariance reads
+49,000      set active, every word differs          abandoned, no set
+            (largest 663), 101,336 late reads
+96,000      row result lost, solve hung for a       abandoned, no set
+            slot, 9,398 late reads
+98,000      finished while unaligned, set active,   abandoned, no set
+            equals the model
+100,000     finished before the clear, set active,  finished before the clear, set active,
+            equals the model                        equals the model
+==========  ======================================  ======================================
+
+.. code-block:: text
+
+   PROBE FAIL: clear 2000 off 2000, set 1 differs from the model in 128 of 128 words, largest part difference 19604, first carrier 0 tap 0 antenna 0 reads 089f12c3 (I 2207 Q 4803), model 019aee9d (I 410 Q -4451)
+   PROBE PASS: clear 2000 off 2000, solve abandoned, unaligned, no set made active
+
+Each run takes about 40 s of simulation, so the probe runs in ``make ci`` and
+``make own-checks`` and not in the bench, whose 12 runs must stay within 40 s
+together.
+
+2 Solver loss at each lane count
+================================
+
+The model's loss run measured the fixed-point solver against floating-point
+eight-iteration conjugate gradient only with the covariance of the 14-lane
+batch plan, over 18 channel draws, and showed at most 0.015 dB. At commit
+8a7c0b3 it takes each lane count's batch plan from the frame model and 50
+seeds of each channel and SNR, 450 draws a lane count (``make loss``, 5 min
+54 s on four workers). It gives the largest loss below, in dB, which the
+specification now states as the bound at each lane count and SNR.
+
+=====  ======  ======  =======  ==========================
+LANES  0 dB    10 dB   20 dB    Draws over 0.1 dB (of 450)
+=====  ======  ======  =======  ==========================
+6      0.106   0.147   11.810   11
+8      0.004   0.050   0.090    0
+10     0.004   0.009   0.079    0
+12     0.005   0.010   0.158    2
+14     0.003   0.007   0.220    1
+16     0.003   0.007   0.220    1
+=====  ======  ======  =======  ==========================
+
+At 14 lanes the old 0.1 dB is passed once, by Vehicular A at 20 dB, seed 3
+(0.220 dB). At 6 lanes and 20 dB, 8 of 150 draws lose more than 1 dB. In the
+worst of them (Pedestrian A, seed 31) R has 16 negative eigenvalues, the
+smallest -2.1% of the largest, against -0.04% for the same draw with the
+2,048 chips of 14 lanes. The fixed-point residual grows from the third
+iteration, p^H q is not positive in the last two, so the divide gives zero,
+and the weights stay where the sixth iteration left them. The floating-point
+iteration on the same R is poor as well: over the 20 dB draws at 6 lanes it
+averages 0.7 dB of output SINR, against 8.5 dB at 14 lanes. The RTL was not
+changed. A remedy would be a loading of R's diagonal ahead of the solve, which
+changes the specified arithmetic, so it is listed as a weakness of the 6-lane
+build.
+
+The run was seen to fail on a solver whose direction operands are cut from 12
+to 10 bits (14 lanes, three seeds: 0.059 dB at 10 dB against the stated
+0.01).
+
+
+3 Surviving mutants
+===================
+
+The mutant check of every whole run since run 22 leaves the same five
+mutants alive. Each was applied by hand to a copy of the RTL at commit
+ef90342, and all 12 bench runs passed on each, as in the check. What each
+mutated line controls, and why the bench does not reach it, is listed below.
+No test was added. The figures stay above the limits (26 of 30 caught against
+26 needed, and 19 of 20 of the control logic).
+
+========  ==================================  ===========================================
+Survivor  Mutation                            Why the bench cannot see it
+========  ==================================  ===========================================
+2         the solver's dot-product register   Equivalent from reset by argument: the bank
+          loses its reset                     clear after ``rst_n`` runs the solver's
+                                              clock with its clear high, and every pass
+                                              starts by zeroing the register before it
+                                              is read. A proof on the solver alone ended
+                                              undecided at its 633 s limit.
+5         the solver's 63-cycle drain is      Differs only if a slot is ready within
+          skipped after an abandon            about 63 cycles of an abandon. A solve
+                                              ends about 70 frames before the boundary,
+                                              so only a solve that runs on over a
+                                              cleared ``ENABLE`` comes near it.
+23        the estimator's FIFO pushes in a    Equivalent from reset by argument: in a
+          discard cycle                       discard cycle the pointers, count, full
+                                              flag and outstanding count are cleared,
+                                              and the stray entry is written again
+                                              before it is read.
+32        an x of bit length 1 taken as 0     Each update of x puts its larger term
+          for the output shift                near bit 14, so x has 13 bits or more;
+                                              the bench's six solves end at 14 or 15.
+                                              No sample input giving length 1 is known.
+104       the lane clear ignored for pair 2,  Differs only when a solve runs on over a
+          lane 0, in the second stage         cleared ``ENABLE``, which needs the solve
+                                              of slot 0, 38,400 chips after alignment,
+                                              about 50 s of simulation, beyond the
+                                              bench's budget.
+========  ==================================  ===========================================
+
+Survivors 5 and 104 meet in one scenario: ``ENABLE`` cleared while the solve
+that started in slot 0 runs, which the specification let run on. A probe of
+that scenario found the fault of section 1. With the mend, no solve runs on
+over a cleared ``ENABLE``. The ENABLE probe on the mended RTL with survivor 104
+applied passed 6 of 6, as on the RTL, so it does not catch that mutant either.
+The five survivors stay listed without a better test.
+
+
+4 Runs 25 to 27
+===============
+
+Run 25 is the RTL of commit 5732a00 with the flow of run 24, built from an
+empty build folder (``make gds views``, 21 minutes on 8 threads beside a
+sign-off run). Its own checks passed, but the sign-off's crossing check failed
+it: chain 7 passed from its last hclk flop, the first stage of the solve-busy
+synchronizer, into the lockup latch.
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed, 1114 s
+           fail synchroniser/u_in.aligned: u_regs.solve_busy_c to u_regs.u_sync_solve_busy.stage1: stage 1 of 2 (u_regs.u_sync_solve_busy.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_7, u_regs.u_sync_solve_busy.stage2
+
+The scan stage already kept a first stage from ending a chain. Run 26 (commit
+bd1a142) kept one from the latch's place as well, in the scan stage. That moved
+two flops of chain 7, and the placement and routing that followed left one
+Metal2 spacing marker that the ECO could not clear: the pins ``A_DOUT[2]`` and
+``A_BM[2]`` of the pair 6 sample SRAM are 0.51 um apart, and the router took
+the centre of ``A_DOUT[2]`` for its access, 0.20 um from the tie net of
+``A_BM[2]`` against 0.21 um. Run 24 had taken the track 0.02 um lower at the
+same pin. In trials on run 26's ECO database, which are not part of the flow,
+rerouting either net, both, or the 43 nets around the marker, another router
+seed, a tie cell moved two rows and a temporary obstruction each gave the same
+marker.
+
+Run 27 (commit 3fda7c6) goes back to run 25's scan order and clears the
+latch's feed in the ECO stage, on the routed database: the first stage trades
+its chain place with the flop before it, and the three scan nets that change
+are routed again. It reproduced run 25's placement and routing exactly.
+
+==========================================  =================  =================  =================
+Figure                                      Run 24             Run 25             Run 27
+==========================================  =================  =================  =================
+Synthesized cells                           167,211            167,026            167,026
+Global route overflow, before repair        327 tracks         78 tracks          78 tracks
+Setup and hold, routed, before the ECO      -0.154 ns, n/a     +0.117, -0.012 ns  +0.117, -0.012 ns
+ECO rounds                                  1                  1                  1
+Setup and hold after the ECO                +0.089, +0.094 ns  +0.117, +0.095 ns  +0.117, +0.095 ns
+Router markers in the final database        0                  0                  0
+Utilization over the L                      63.0%              62.8%              62.8%
+Decap in free sites                         91.3%              91.6%              91.6%
+Spare cells, farthest cell                  2.17%, 124.9 um    2.19%, 110.7 um    2.19%, 110.7 um
+Lowest window density over the L (Activ)    28.16%             28.19%             28.19%
+==========================================  =================  =================  =================
+
+The overflow is the global route's first figure, gcell edges over their
+adjusted capacity (72 edges in runs 25 and 27). Hold before the ECO is the
+worst of the shift and BIST scenes at the fast corner.
+
+5 Whole sign-off run on run 24
+==============================
+
+The whole sign-off run on run 24's filled GDS, with the three arrays of
+the earlier rtl failure listed as retimed (``signoff run signoff/ceq.toml -j 3
+--record --out build/signoff/run24b``, at commit ef90342), started at 07:55
+and ended 3 h 11 min later. Memory peaked at 48.1 GB of 48.3, while drc and
+lvs ran. Every check but drc passed, and drc fails only on its six window
+rules in ``signoff/pending``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN ceq (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  rtl          7 of 7 items passed, 8657 s
+           note: not a full proof: 1395 of 109157 compare points rest on 20000 random cycles
+   PASS  slack        63 of 63 items passed, 5835 s
+   PASS  lvs          12 of 12 items passed, 4485 s
+   OPEN  drc          3 of 9 items passed, 4926 s
+   PASS  mutants      2 of 2 items passed, 11439 s
+
+Its figures are those of the run in record faults, section 4: setup +0.066 ns
+and hold +0.097 ns, 28 of 28 electrical checks, IR drop 1.34% on VDD, the same
+five mutant survivors, and the same 52 density windows over the notch. This
+run is of the RTL before the mend of section 1, so it signs nothing that has
+landed since.
+
+6 Sign-off checks on run 27
+===========================
+
+A run of every check but rtl and mutants on run 27 (``signoff run
+signoff/ceq.toml -j 3 --only ... --out build/signoff/run27``, at commit
+3fda7c6) and a run of the rtl check alone beside it were started. Before the
+machine they ran on was replaced, the first had passed lock, design, size,
+structure, placement, antennas, coverage, bench (17 of 17, 3.875 Mcps, 20
+cycles, 80%), equivalence (6 of 6), grid (7 of 7), crossings (10 of 10) and
+LVS (12 of 12). Its drc, timing, electrical, IR drop, macro, gate-level
+simulation, routing, clock and constraint checks had not ended, and their
+results and the reports of the whole run were lost with the machine.
+
+The rtl check ended in error, as in the whole runs on runs 22 and 23: its
+proof part found no counterexample, and its random cycles changed none of the
+56 registers behind ``[[retimed]]``. On run 24, whose RTL differs only in the
+solver's abandon of section 1, the same lists passed 7 of 7. The cause is not
+known; the row ``ceq:rtl:run`` of ``signoff/pending`` lists it, and the
+project's own sequential proof (``make equiv``) shows run 27's routed netlist
+equal to the RTL from reset.

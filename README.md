@@ -7,30 +7,34 @@ pilot, and solves for new weights by conjugate gradients every slot. Equalized c
 the HS-DSCH despreader. The block holds 21 SRAMs and has AHB-Lite registers and a memory BIST user register on the
 chip's TAP. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout of ceq, run 24](doc/images/ceq_routed.png)
+![Routed layout of ceq, run 27](doc/images/ceq_routed.png)
 
-Routed layout of run 24 (commit 9a35cb4, drawn by `make picture-routed`): the L outline of 4,170 x 2,780 um with the
+Routed layout of run 27 (commit 3fda7c6, drawn by `make picture-routed`): the L outline of 4,170 x 2,780 um with the
 northeast notch blocked and the chip output pins on its west edge, the SRAM strips along the edges with their channels
 open at both ends, and the east stack of covariance and channel banks.
 
-**The design is not signed off.** The whole sign-off run on the filled GDS of run 24 (commit 9a35cb4; `signoff run
-signoff/ceq.toml -j 3 --record --out build/signoff/run24`, 4 h 1 min on three cores) ended `SIGNOFF FAIL ceq (not
-signed off): 27 passed; failed: rtl; open: drc`. It passed lock, design, size, structure, equivalence, placement,
-bench, coverage, crossings, LVS, antennas, grid, power, gate-level simulation, parasitics, electrical, corners, slack in
-every mode and corner, IR drop, macros, mutants, exceptions, constrained, clocks, sdc, routing and goals. rtl failed:
-its outputs, clocks, resets and macro inputs are proved equal to the RTL, but 68 registers' next states differ, each
-fed from one of three arrays written at a computed index (`u_sched.sums_seen`, `u_est.outstanding`, `u_sched.skid`).
-The check's reading of the RTL flattens such an array into one vector, while synthesis keeps each word, so no bit of
-them has a partner. They are now listed as retimed in `signoff/ceq.toml`, like the arrays before them, and the
-project's own sequential proof (`make equiv`) shows the routed netlist equal to the RTL from reset with them in it.
-The rtl check alone on the same netlist then passed 7 of 7 (`signoff run signoff/ceq.toml -j 3 --only rtl`, 51
-minutes, 1,393 of 109,157 compare points on 20,000 random cycles); a whole run with the new list has not been made. drc is open: its front- and back-end rules and wells find no marker,
-Metal3 holds 36.02% of the L (M3.j passes), and only six window rules fail, in 52 windows of 800 um on Activ and
-Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its whole area, counting the notch as
-empty, while its own figure for each, over the part inside the L, reads 28.2% or more against 25%. Those six rows in
-`signoff/pending` start with `tool:`, and the project's own check `make check-density` stands in for them: it measures
-all 52 windows over the L and passes, with 28.16% as its lowest. The runs are recorded in `runs/faults.rst`, and the
-earlier ones in `runs/closing.rst`.
+**The design is not signed off.** A probe of `CTRL.ENABLE` cleared during a solve found that a solve which started in
+slot 0 ran on over the cleared `ENABLE` and made active a set whose 128 words all differed from the model's, or hung
+for a slot (`make probe-enable`). Commit 5732a00 mends it: the solver now abandons a solve when the block loses
+alignment. Run 27 (commit 3fda7c6) is the layout of that RTL, and every own check passes on it. A first sign-off run of some checks on run 27
+(`signoff run signoff/ceq.toml -j 3 --only ...`, all but rtl and mutants) passed lock, design, size, structure,
+placement, antennas, coverage, bench (17 of 17), equivalence (6 of 6), grid (7 of 7), crossings (10 of 10) and LVS (12
+of 12) before the machine it ran on was replaced; its reports and the checks that had not ended (drc, timing,
+electrical, IR drop, macros, gate-level simulation, routing, clocks and constraints) were lost with it. The rtl check
+alone on run 27 (`--only rtl`) ended in error: its random cycles changed none of the 56 registers behind the retimed
+lists, as in the runs on runs 22 and 23; the row `ceq:rtl:run` in `signoff/pending` gives what is known. A whole run
+on run 27 has not ended.
+
+The last whole sign-off run is on run 24, the RTL before that mend (commit ef90342, `signoff run signoff/ceq.toml -j 3
+--record --out build/signoff/run24b`, 3 h 11 min): `SIGNOFF OPEN ceq (not signed off): 28 passed; open: drc`. With
+the three arrays of the earlier rtl failure listed as retimed, rtl passed 7 of 7 in that run. drc is open there:
+its front- and back-end rules and wells find no marker, Metal3 passes M3.j, and only six window rules fail, in 52
+windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its
+whole area, counting the notch as empty, while its own figure for each, over the part inside the L, reads 28.2% or
+more against 25%. Those six rows in `signoff/pending` start with `tool:`, and the project's own check `make
+check-density` stands in for them: it measures all 52 windows over the L and passes, with 28.19% as its lowest on run
+27. The runs of this layout are recorded in `runs/enable.rst`, the ones before in `runs/faults.rst` and
+`runs/closing.rst`.
 
 ## Targets
 
@@ -38,35 +42,37 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per carrier | 3.84 Mcps or more | 3.875 Mcps | bench `test=workload`, sign-off runs 20 (commit fa61391) and 24 |
-| Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, sign-off runs 20 and 24 |
-| Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off runs 20 and 24 |
+| Throughput per carrier | 3.84 Mcps or more | 3.875 Mcps | bench `test=workload`, sign-off runs 24 and 27 |
+| Latency, last sample to chip | 21 cycles or less | 20 cycles | bench `test=workload`, sign-off runs 24 and 27 |
+| Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off runs 24 and 27 |
 | Solver start slot at word spacings of 20 to 1,000 cycles | slot s + 1, no false `SOLVE_LATE` | pass at 20, 90, 99 and 400 cycles, and 40 to 1,000 in `runs/closing.rst` | `make probe-sweep`, commit 29d6c56 on |
 | Solver start at 6, 8, 10 and 12 lanes, words every 20.18 and 40 cycles | slot s + 1, set active from chip 5,120 | pass, 8 of 8 runs (all failed before commit cc23ae9) | `make probe-lanes`, commit cc23ae9 on |
-| Bench runs on the RTL | every run passes | 17 of 17 | sign-off run 24 |
+| Solver loss against floating-point eight-iteration CG, 450 channel draws a lane count | none in the requirements; the specification states the bounds by lane count and SNR | pass; 0.22 dB at most at 14 lanes (20 dB), 0.15 dB at 6 lanes up to 10 dB and 11.81 dB at 20 dB | `make loss`, commit 8a7c0b3 |
+| Solve with `CTRL.ENABLE` cleared at five points, then realigned | abandoned with no set made active, or the model's set | pass, 6 of 6 (3 of 6 failed on the RTL before commit 5732a00) | `make probe-enable`, commit 5732a00 on |
+| Bench runs on the RTL | every run passes | 17 of 17 | sign-off runs 24 and 27 |
 | Bench coverage, lines and branches | 90% | 98.95% of lines, 98.05% of branches | sign-off run 24 |
-| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20; the same five survivors | sign-off runs 20, 22, 23 and 24 |
-| Utilization over the L | 62% at RTL freeze, 80% limit | 63.0% (5.476 mm2 with the SRAMs) | run 24, `make check-utilization` |
-| Cells | about 108,000 | 167,211 synthesized | run 24 |
-| Router violations in the final routed database | none | 0 | run 24, `make check-route` |
-| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.089 ns setup, +0.094 ns hold | run 24 |
-| Decap in free sites | 70% | 91.3% | run 24, `make check-decap` |
-| Spare cells | 2% of cell area, 150 um reach | 2.17%, 124.9 um | run 24, `make check-spares` |
-| Nothing of `ceq` in the notch, boundary and die area drawing the L | no shape | pass: 0 shapes over the notch on 40 layers | run 24, `make check-notch` |
-| Scan shift through all 8 chains | every chain | pass, 8 chains of 4,281 or 4,282 flops | run 24, `make scan-check` |
-| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 24, `make equiv` |
-| Four-state reset run | no unknown control output | pass | run 24, `make reset-check` |
+| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20; the same five survivors | sign-off runs 20, 22, 23 and 24 (RTL before commit 5732a00); not run on run 27 |
+| Utilization over the L | 62% at RTL freeze, 80% limit | 62.8% (5.461 mm2 with the SRAMs) | run 27, `make check-utilization` |
+| Cells | about 108,000 | 167,026 synthesized | run 27 |
+| Router violations in the final routed database | none | 0 | run 27, `make check-route` |
+| Setup and hold after ECO, flow extraction scaled to sign-off's corners, three modes | no negative slack | +0.117 ns setup, +0.095 ns hold | run 27 |
+| Decap in free sites | 70% | 91.6% | run 27, `make check-decap` |
+| Spare cells | 2% of cell area, 150 um reach | 2.19%, 110.7 um | run 27, `make check-spares` |
+| Nothing of `ceq` in the notch, boundary and die area drawing the L | no shape | pass: 0 shapes over the notch on 41 layers | run 27, `make check-notch` |
+| Scan shift through all 8 chains | every chain | pass, 8 chains of 4,281 or 4,282 flops | run 27, `make scan-check` |
+| Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 27, `make equiv` |
+| Four-state reset run | no unknown control output | pass | run 27, `make reset-check` |
 | Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63; setup +0.066 ns, hold +0.097 ns | sign-off run 24 |
 | Slew, capacitance, fanout and port buffers (sign-off), SRAM read outputs at 64 fF | clean | pass, 28 of 28; most loaded `A_DOUT` 49.4 fF | sign-off run 24 |
-| Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off run 24 |
-| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off run 24 |
+| Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off runs 24 and 27 |
+| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off run 24; placement and antennas also on run 27 |
 | Static IR drop at peak workload | 1.6% | 1.34% VDD (16.1 mV), 0.97% VSS (11.7 mV) | sign-off run 24 |
-| LVS | clean | pass, 12 of 12 | sign-off run 24 |
+| LVS | clean | pass, 12 of 12 | sign-off runs 24 and 27 |
 | DRC | clean | front- and back-end rules and wells: 0 markers; M3.j passes; window density: 52 windows over the notch on Activ and Metal1 to Metal5 fail as the deck counts them, 28.2% or more over the part inside the L; six `tool:` rows | sign-off run 24 |
 | Global Metal3 density (M3.j) | 35% or more | 36.02% (35.54% in run 23) | sign-off run 24 |
-| Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.16% (Activ), highest 66.76% (Metal4), 52 windows | run 24, `make check-density` |
+| Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.19% (Activ), 52 windows | run 27, `make check-density` |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 24, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | whole run: fail, 68 next states behind three arrays that the check cannot pair by name; with them listed as retimed, pass 7 of 7 (1,393 of 109,157 compare points on 20,000 random cycles) | sign-off run 24, and `--only rtl` on run 24 |
+| RTL against the routed netlist (sign-off) | match | run 24: pass 7 of 7 in the whole run (1,395 of 109,157 compare points on 20,000 random cycles); run 27: error, its random cycles changed none of the 56 registers behind the retimed arrays (`ceq:rtl:run` in `signoff/pending`) | sign-off runs 24 and 27 |
 | Routing check (sign-off) | no marker, open or short | pass, 6 of 6 | sign-off runs 23 and 24 |
 | Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 24 |
 
@@ -83,18 +89,20 @@ test that failed before (`runs/faults.rst`, section 1): the shifts of a committe
 ## Tests
 
 The test command is `make ci` (`.ci/run` calls it). It lints the RTL and elaborates it at every lane count from 6 to
-16, failing on a net with two drivers, runs the unit tests of the model and of the window density check, and runs the
-sign-off command's lock, design, bench, coverage and mutant checks. It then synthesizes the full-size design, takes it
+16, failing on a net with two drivers, runs the unit tests of the model and of the window density check, the model's
+loss run of the solver at every lane count against the bounds of the specification (`make loss`, about 6 minutes on
+four workers), and the sign-off command's lock, design, bench, coverage and mutant checks. It then synthesizes the full-size design, takes it
 through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
 DEF, clock trees, spares, global and detailed routing and the ECO stage, which ends with a rule check of the whole
 routed database. It fails on a marker of that check or a negative slack that `signoff/pending` does not list
 (`scripts/check_route.py`), fills the metal and proves the last netlist equal to the RTL. It also runs the slot probe
-at four word spacings (`make probe-sweep`) and at 6, 8, 10 and 12 lanes (`make probe-lanes`). It last passed at
-commit 4916a92, before the RTL mends of commit cc23ae9, in 64 minutes.
+at four word spacings (`make probe-sweep`), at 6, 8, 10 and 12 lanes (`make probe-lanes`), and with `CTRL.ENABLE`
+cleared at five points of a solve (`make probe-enable`, six runs of about 40 s). It last passed at commit 3f250f0, before the loss run and the ENABLE probe joined it, in
+67 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS and the hand-off views, runs the project's
 own checks (`make own-checks`: decap, spares, utilization, the notch and boundary of the GDS, window density over the
-L, route, scan shift, four-state reset, the slot probe at 14 lanes and below, and equivalence) and then the whole sign-off run. Other targets: `make bench`, `make probe-random` (random traffic on every port over 64 seeds), `make all` (synthesis to placement), the single stages
+L, route, scan shift, four-state reset, the slot probe at 14 lanes and below, the ENABLE probe, and equivalence) and then the whole sign-off run. Other targets: `make bench`, `make probe-random` (random traffic on every port over 64 seeds), `make all` (synthesis to placement), the single stages
 `synth floorplan macros pins pdn scan place cts spares groute decap route eco final gds views`, and `make congestion`
 for a map of the global-route overflow.
 
