@@ -236,9 +236,9 @@ lint:
 unit:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
-# The solver's SINR loss against floating-point CG at every lane count, 450
+# The solver's SINR loss against floating-point CG at every lane count, 1,350
 # channel draws each (Specification, section 2.5); fails over a stated bound
-LOSS_JOBS ?= 4
+LOSS_JOBS ?= 8
 .PHONY: loss
 loss:
 	mkdir -p build

@@ -245,32 +245,41 @@ With these rules the output SINR of the fixed-point solver stays within the
 bound below of floating-point eight-iteration conjugate gradient on the same R
 and h, by lane count and SNR. Each bound is the largest loss of the model's loss
 run (``make loss``) rounded up to 0.01 dB. The run takes 450 channel draws at
-each lane count (static, Pedestrian A and Vehicular A at 0, 10 and 20 dB, 50
-seeds each), sums R over the batches of that lane count's plan (section 3.4)
-and h over the whole slot, measures the SINR over the next three slots, and
-fails when a loss exceeds its bound. 16 lanes have the batch plan of 14 lanes
-and the same figures.
+each lane count and SNR (static, Pedestrian A and Vehicular A, 150 seeds each),
+sums R over the batches of that lane count's plan (section 3.4) and h over the
+whole slot, measures the SINR over the next three slots, and fails when a loss
+exceeds its bound. 16 lanes have the batch plan of 14 lanes and the same
+figures.
 
-=====  =====  =====  =====  ==========================  ========================
-LANES  0 dB   10 dB  20 dB  Draws over 0.1 dB (of 450)  Chips in R a slot
-=====  =====  =====  =====  ==========================  ========================
-6      0.11   0.15   11.82  11                          426
-8      0.01   0.06   0.10   0                           828
-10     0.01   0.01   0.08   0                           1,230
-12     0.01   0.02   0.16   2                           1,632
-14     0.01   0.01   0.23   1                           2,048
-16     0.01   0.01   0.23   1                           2,048
-=====  =====  =====  =====  ==========================  ========================
+=====  =====  =====  =====  ===============  ===============  =================
+LANES  0 dB   10 dB  20 dB  Draws of 1,350   Draws of 1,350   Chips in R a slot
+                            over 0.1 dB      over 1 dB
+=====  =====  =====  =====  ===============  ===============  =================
+6      6.80   6.20   14.82  33               27               426
+8      0.02   0.05   7.75   4                1                828
+10     0.01   0.02   0.09   0                0                1,230
+12     0.01   0.03   0.18   4                0                1,632
+14     0.01   0.02   0.23   1                0                2,048
+16     0.01   0.02   0.23   1                0                2,048
+=====  =====  =====  =====  ===============  ===============  =================
+
+At 10 lanes and more no draw loses more than 0.23 dB. At 6 and 8 lanes the
+loss has a long tail: most draws lose less than 0.1 dB, but in a few the
+fixed-point iteration breaks down and loses several dB. There the bound is only
+the largest loss of these draws, and more draws can find a larger one.
 
 R is summed from lag products over the batch chips rather than formed as a Gram
 matrix, so it need not be positive definite, and conjugate gradient on it is
 sensitive to rounding. In the draw that loses most at 6 lanes (Pedestrian A,
-20 dB, seed 31) R has 16 negative eigenvalues, the smallest -2.1% of the
-largest (-0.04% with the 2,048 chips of 14 lanes), and the fixed-point iteration
-meets p^H q <= 0 in its last two iterations, where the divide gives zero and x
-stays. 8 of the 150 draws at 6 lanes and 20 dB lose more than 1 dB. The 6-lane covariance also
-limits the equalizer itself: over the 20 dB draws the mean output SINR of
-floating-point conjugate gradient is 0.7 dB at 6 lanes and 8.5 dB at 14 lanes.
+20 dB, seed 147) R has 19 negative eigenvalues, the smallest -2.3% of the
+largest (-0.2% with the 2,048 chips of 14 lanes), and in the one that loses
+most at 8 lanes (Vehicular A, 20 dB, seed 111) 18, the smallest -2.5% (-0.06%
+at 14 lanes). In the draw that loses most at each SNR at 6 lanes, and at 20 dB
+at 8 lanes, the fixed-point iteration meets p^H q <= 0 in two of its eight
+iterations, where the divide gives zero and x does not move. The 6-lane covariance also limits
+the equalizer itself: over the 20 dB draws the mean output SINR of
+floating-point conjugate gradient is -0.2 dB at 6 lanes, 6.6 dB at 8 lanes and
+8.4 dB at 14 lanes.
 
 2.6 Word widths and rounding
 ----------------------------
