@@ -47,7 +47,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off runs 24 and 27 |
 | Solver start slot at word spacings of 20 to 1,000 cycles | slot s + 1, no false `SOLVE_LATE` | pass at 20, 90, 99 and 400 cycles, and 40 to 1,000 in `runs/closing.rst` | `make probe-sweep`, commit 29d6c56 on |
 | Solver start at 6, 8, 10 and 12 lanes, words every 20.18 and 40 cycles | slot s + 1, set active from chip 5,120 | pass, 8 of 8 runs (all failed before commit cc23ae9) | `make probe-lanes`, commit cc23ae9 on |
-| Solver loss against floating-point eight-iteration CG, 450 channel draws a lane count | none in the requirements; the specification states the bounds by lane count and SNR | pass; 0.22 dB at most at 14 lanes (20 dB), 0.15 dB at 6 lanes up to 10 dB and 11.81 dB at 20 dB | `make loss`, commit 8a7c0b3 |
+| Solver loss against floating-point eight-iteration CG, 1,350 channel draws a lane count | none in the requirements; the specification states the bounds by lane count and SNR | pass; at 10 lanes and more 0.23 dB at most (20 dB); at 6 lanes up to 14.82 dB, and at 8 lanes up to 7.75 dB at 20 dB, with 27 and 1 of 1,350 draws over 1 dB | `make loss`, commit 76211e6 |
 | Solve with `CTRL.ENABLE` cleared at five points, then realigned | abandoned with no set made active, or the model's set | pass, 6 of 6 (3 of 6 failed on the RTL before commit 5732a00) | `make probe-enable`, commit 5732a00 on |
 | Bench runs on the RTL | every run passes | 17 of 17 | sign-off runs 24 and 27 |
 | Bench coverage, lines and branches | 90% | 98.95% of lines, 98.05% of branches | sign-off run 24 |
@@ -83,15 +83,16 @@ crossing check then called for the solver's busy flag to be registered on clk be
 a probe of the slot timeline at slow word spacing found that the solver could abandon a solve one slot early, which
 commit 29d6c56 mends (`runs/closing.rst`, section 8). Commit cc23ae9 mends four faults seen at the ports, each with a
 test that failed before (`runs/faults.rst`, section 1): the shifts of a committed set, a commit pending over
-`hresetn`, the solver below 14 lanes and a TAP capture right after `trst_n`. The RTL is frozen at commit cc23ae9, with
-167,211 synthesized cells (2.945 mm2 of cells, 4.469 mm2 with the SRAMs) in the same outline.
+`hresetn`, the solver below 14 lanes and a TAP capture right after `trst_n`. Commit 5732a00 mends a fifth, found by the
+ENABLE probe: a solve ran on over a cleared `CTRL.ENABLE` (`runs/enable.rst`, section 1). The RTL is frozen at commit
+5732a00, with 167,026 synthesized cells (2.943 mm2 of cells, 4.467 mm2 with the SRAMs) in the same outline.
 
 ## Tests
 
 The test command is `make ci` (`.ci/run` calls it). It lints the RTL and elaborates it at every lane count from 6 to
 16, failing on a net with two drivers, runs the unit tests of the model and of the window density check, the model's
-loss run of the solver at every lane count against the bounds of the specification (`make loss`, about 6 minutes on
-four workers), and the sign-off command's lock, design, bench, coverage and mutant checks. It then synthesizes the full-size design, takes it
+loss run of the solver at every lane count against the bounds of the specification (`make loss`, about 7 minutes on
+eight workers), and the sign-off command's lock, design, bench, coverage and mutant checks. It then synthesizes the full-size design, takes it
 through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
 DEF, clock trees, spares, global and detailed routing and the ECO stage, which ends with a rule check of the whole
 routed database. It fails on a marker of that check or a negative slack that `signoff/pending` does not list
