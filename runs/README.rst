@@ -77,7 +77,9 @@ lost, with run 24's flow; its scan chain 7 fed the lockup latch from a
 synchronizer's first stage. Run 26 (commit bd1a142) moved that stage in the
 scan stage and kept one router marker; its own checks were not run. Run 27
 (commit 3fda7c6) repeats run 25 and clears the latch's feed in the ECO stage,
-and it is what the committed flow builds (record enable).
+and it is what the committed flow builds (record enable). It was built again
+from an empty build folder on a new machine with the same figures, and had
+the whole sign-off run of record enable, section 7.
 
 The early sign-off on run 6's placed DEF (commit a26146e, ``make ci`` from an
 empty home) passed sdc 31/31, constrained 26/26 and exceptions 3/3 in every

@@ -8,7 +8,7 @@ Runs 25 to 27: Solver Abandon on Lost Alignment
 ##################################################
 
 1 ENABLE cleared during a solve
-==============================
+===============================
 
 Clearing ``CTRL.ENABLE`` leaves the block unaligned, and the solver abandoned a
 solve only on a realignment, a cleared ``SOLVE_EN`` or a slot change. A solve
@@ -244,23 +244,73 @@ five mutant survivors, and the same 52 density windows over the notch. This
 run is of the RTL before the mend of section 1, so it signs nothing that has
 landed since.
 
-6 Sign-off checks on run 27
-===========================
+6 Sign-off runs on run 27
+=========================
 
-A run of every check but rtl and mutants on run 27 (``signoff run
-signoff/ceq.toml -j 3 --only ... --out build/signoff/run27``, at commit
-3fda7c6) and a run of the rtl check alone beside it were started. Before the
-machine they ran on was replaced, the first had passed lock, design, size,
-structure, placement, antennas, coverage, bench (17 of 17, 3.875 Mcps, 20
-cycles, 80%), equivalence (6 of 6), grid (7 of 7), crossings (10 of 10) and
-LVS (12 of 12). Its drc, timing, electrical, IR drop, macro, gate-level
-simulation, routing, clock and constraint checks had not ended, and their
-results and the reports of the whole run were lost with the machine.
+A run of every check but rtl and mutants on run 27 (at commit 3fda7c6) and a
+run of the rtl check alone beside it were started first. Before the machine
+they ran on was replaced, the first had passed lock, design, size, structure,
+placement, antennas, coverage, bench, equivalence, grid, crossings and LVS,
+and the rtl check had ended as in section 7 below. The rest of that run and
+its reports were lost with the machine.
 
-The rtl check ended in error, as in the whole runs on runs 22 and 23: its
-proof part found no counterexample, and its random cycles changed none of the
-56 registers behind ``[[retimed]]``. On run 24, whose RTL differs only in the
-solver's abandon of section 1, the same lists passed 7 of 7. The cause is not
-known; the row ``ceq:rtl:run`` of ``signoff/pending`` lists it, and the
-project's own sequential proof (``make equiv``) shows run 27's routed netlist
-equal to the RTL from reset.
+On the new machine run 27 was built again from an empty build folder
+(``make gds views``, 19 minutes on 8 threads). Its figures repeat those of
+section 4, and its routed picture is the committed one byte for byte. Its own
+checks (``make own-checks``) passed: decap, spares, utilization, notch,
+window density (lowest 28.19%, Activ), route, scan shift of all 8 chains,
+four-state reset, the slot probe at four spacings and at 6 to 12 lanes, the
+ENABLE probe 6 of 6, and equivalence of the routed netlist to the RTL in two
+chained proofs.
+
+7 Whole sign-off run on run 27
+==============================
+
+The whole sign-off run on run 27's filled GDS (``signoff run
+signoff/ceq.toml -j 3 --record --out build/signoff/run27w``, at commit
+c9f8e2b) started at 13:36 and ended 2 h 57 min later. Memory peaked at 48.2
+GB of 48.3, with a ``make ci`` beside it, two of whose processes the kernel
+then ended for memory; the sign-off run went on. It ended open on rtl and drc,
+both listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN ceq (not signed off): 27 passed; open: rtl, drc; not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  drc          3 of 9 items passed, 4622 s
+   OPEN  rtl          0 of 1 items passed, 6388 s
+           error run: nothing behind [[retimed]] changed in the random cycles (g_pair[3].g_lane[0].u_lane.ctl_q[11], g_pair[3].g_lane[0].u_lane.ctl_q[12], g_pair[3].g_lane[0].u_lane.ctl_q[13] and 53 more); check the design's clocks and each reset's level
+   PASS  mutants      2 of 2 items passed, 6546 s
+   PASS  slack        63 of 63 items passed, 6718 s
+   PASS  routing      6 of 6 items passed, 10536 s
+
+=========================================  =====================  =====================
+Figure                                     Run 24 (whole run)     Run 27 (whole run)
+=========================================  =====================  =====================
+Setup slack, worst mode and corner         +0.066 ns              +0.046 ns
+Hold slack, worst mode and corner          +0.097 ns              +0.082 ns
+Electrical checks                          28 of 28               28 of 28
+Most loaded SRAM read output               49.4 fF                44.1 fF
+Static IR drop, VDD and VSS                1.34%, 0.97%           1.37%, 0.96%
+Bench, coverage of lines and branches      17 of 17, 98.95%,      17 of 17, 98.95%,
+                                           98.05%                 98.05%
+Mutants caught, all and control            26 of 30, 19 of 20     26 of 30, 19 of 20
+Gate-level simulation                      24 of 24               24 of 24
+Density windows over the notch (tool:)     52                     53
+rtl                                        7 of 7                 open, see below
+=========================================  =====================  =====================
+
+The same five mutants survive as in section 3. drc finds no marker in its
+front- and back-end rules and wells and fails only its six window rules, on
+53 windows that overlap the notch; the deck's own figure for each, over the
+part inside the L, is 28.2% or more. ``signoff/pending`` gives each rule's
+count and range for run 27.
+
+The rtl check's proof part found no counterexample, and 56 registers were
+left to its random cycles, lane control bits among them, none of which
+changed. In the whole run on run 24 the check passed with 1,395 compare
+points on its random cycles. The lanes' control registers move only once AHB
+writes have enabled the block; in ``make probe-random`` random traffic on every
+port moved lane 0's control register in 6 of 64 seeds of 20,000 cycles. Why
+the check's random cycles moved none of them is not known. The project's own
+sequential proof (``make equiv``) shows the routed netlist equal to the RTL
+from reset.

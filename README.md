@@ -16,25 +16,23 @@ open at both ends, and the east stack of covariance and channel banks.
 **The design is not signed off.** A probe of `CTRL.ENABLE` cleared during a solve found that a solve which started in
 slot 0 ran on over the cleared `ENABLE` and made active a set whose 128 words all differed from the model's, or hung
 for a slot (`make probe-enable`). Commit 5732a00 mends it: the solver now abandons a solve when the block loses
-alignment. Run 27 (commit 3fda7c6) is the layout of that RTL, and every own check passes on it. A first sign-off run of some checks on run 27
-(`signoff run signoff/ceq.toml -j 3 --only ...`, all but rtl and mutants) passed lock, design, size, structure,
-placement, antennas, coverage, bench (17 of 17), equivalence (6 of 6), grid (7 of 7), crossings (10 of 10) and LVS (12
-of 12) before the machine it ran on was replaced; its reports and the checks that had not ended (drc, timing,
-electrical, IR drop, macros, gate-level simulation, routing, clocks and constraints) were lost with it. The rtl check
-alone on run 27 (`--only rtl`) ended in error: its random cycles changed none of the 56 registers behind the retimed
-lists, as in the runs on runs 22 and 23; the row `ceq:rtl:run` in `signoff/pending` gives what is known. A whole run
-on run 27 has not ended.
+alignment. Run 27 (commit 3fda7c6) is the layout of that RTL, and every own check passes on it. The whole sign-off run
+on its filled GDS (commit c9f8e2b, `signoff run signoff/ceq.toml -j 3 --record --out build/signoff/run27w`, 2 h 57 min
+on three cores, peak 48.2 GB of memory with a second job beside it) ended `SIGNOFF OPEN ceq (not signed off): 27
+passed; open: rtl, drc`. It passed lock, design, size, structure, equivalence, placement, crossings, grid, bench,
+LVS, coverage, gate-level simulation, antennas, power, IR drop, mutants, parasitics, electrical, corners, slack in
+every mode and corner, macros, exceptions, constrained, clocks, sdc, routing and goals.
 
-The last whole sign-off run is on run 24, the RTL before that mend (commit ef90342, `signoff run signoff/ceq.toml -j 3
---record --out build/signoff/run24b`, 3 h 11 min): `SIGNOFF OPEN ceq (not signed off): 28 passed; open: drc`. With
-the three arrays of the earlier rtl failure listed as retimed, rtl passed 7 of 7 in that run. drc is open there:
-its front- and back-end rules and wells find no marker, Metal3 passes M3.j, and only six window rules fail, in 52
-windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its
-whole area, counting the notch as empty, while its own figure for each, over the part inside the L, reads 28.2% or
-more against 25%. Those six rows in `signoff/pending` start with `tool:`, and the project's own check `make
-check-density` stands in for them: it measures all 52 windows over the L and passes, with 28.19% as its lowest on run
-27. The runs of this layout are recorded in `runs/enable.rst`, the ones before in `runs/faults.rst` and
-`runs/closing.rst`.
+Both open checks are listed in `signoff/pending`. rtl: its proof part found no counterexample, but its random cycles
+changed none of the 56 registers left behind the retimed lists (lane control bits among them), as on runs 22 and 23;
+on run 24, whose RTL differs only in the mend above, the same lists passed. The cause in the check's random cycles is
+not known, and the project's own sequential proof (`make equiv`) shows the routed netlist equal to the RTL from reset.
+drc: its front- and back-end rules and wells find no marker, and only six window rules fail, in 53 windows of 800 um
+on Activ and Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its whole area, counting
+the notch as empty, while its own figure for each, over the part inside the L, reads 28.2% or more against 25%. Those
+six rows start with `tool:`, and the project's own check `make check-density` stands in for them: it measures all 52
+windows over the L and passes, with 28.19% as its lowest on run 27. The runs of this layout are recorded in
+`runs/enable.rst`, the ones before in `runs/faults.rst` and `runs/closing.rst`.
 
 ## Targets
 
@@ -50,8 +48,8 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Solver loss against floating-point eight-iteration CG, 1,350 channel draws a lane count | none in the requirements; the specification states the bounds by lane count and SNR | pass; at 10 lanes and more 0.23 dB at most (20 dB); at 6 lanes up to 14.82 dB, and at 8 lanes up to 7.75 dB at 20 dB, with 27 and 1 of 1,350 draws over 1 dB | `make loss`, commit 76211e6 |
 | Solve with `CTRL.ENABLE` cleared at five points, then realigned | abandoned with no set made active, or the model's set | pass, 6 of 6 (3 of 6 failed on the RTL before commit 5732a00) | `make probe-enable`, commit 5732a00 on |
 | Bench runs on the RTL | every run passes | 17 of 17 | sign-off runs 24 and 27 |
-| Bench coverage, lines and branches | 90% | 98.95% of lines, 98.05% of branches | sign-off run 24 |
-| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 19 of 20; the same five survivors | sign-off runs 20, 22, 23 and 24 (RTL before commit 5732a00); not run on run 27 |
+| Bench coverage, lines and branches | 90% | 98.95% of lines, 98.05% of branches | sign-off runs 24 and 27 |
+| Mutants caught | 85%, control 70% | 86.7% (26 of 30), control 95% (19 of 20); the same five survivors | sign-off runs 20, 22, 23, 24 and 27 |
 | Utilization over the L | 62% at RTL freeze, 80% limit | 62.8% (5.461 mm2 with the SRAMs) | run 27, `make check-utilization` |
 | Cells | about 108,000 | 167,026 synthesized | run 27 |
 | Router violations in the final routed database | none | 0 | run 27, `make check-route` |
@@ -62,19 +60,19 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Scan shift through all 8 chains | every chain | pass, 8 chains of 4,281 or 4,282 flops | run 27, `make scan-check` |
 | Equivalence, last netlist to RTL | proved | proved in two chained proofs | run 27, `make equiv` |
 | Four-state reset run | no unknown control output | pass | run 27, `make reset-check` |
-| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63; setup +0.066 ns, hold +0.097 ns | sign-off run 24 |
-| Slew, capacitance, fanout and port buffers (sign-off), SRAM read outputs at 64 fF | clean | pass, 28 of 28; most loaded `A_DOUT` 49.4 fF | sign-off run 24 |
+| Setup and hold, every mode and corner, sign-off extraction | no negative slack | pass, 63 of 63; setup +0.046 ns, hold +0.082 ns (fast corner) | sign-off run 27 |
+| Slew, capacitance, fanout and port buffers (sign-off), SRAM read outputs at 64 fF | clean | pass, 28 of 28; most loaded `A_DOUT` 44.1 fF | sign-off run 27 |
 | Structure, equivalence, crossings (sign-off) | pass | pass, 7 of 7, 6 of 6 and 10 of 10 | sign-off runs 24 and 27 |
-| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off run 24; placement and antennas also on run 27 |
-| Static IR drop at peak workload | 1.6% | 1.34% VDD (16.1 mV), 0.97% VSS (11.7 mV) | sign-off run 24 |
+| Placement, grid, antennas, macros (sign-off) | clean | pass, 3 of 3, 7 of 7, 0 antenna violations, 15 of 15 | sign-off runs 24 and 27 |
+| Static IR drop at peak workload | 1.6% | 1.37% VDD (16.5 mV), 0.96% VSS (11.6 mV) | sign-off run 27 |
 | LVS | clean | pass, 12 of 12 | sign-off runs 24 and 27 |
-| DRC | clean | front- and back-end rules and wells: 0 markers; M3.j passes; window density: 52 windows over the notch on Activ and Metal1 to Metal5 fail as the deck counts them, 28.2% or more over the part inside the L; six `tool:` rows | sign-off run 24 |
-| Global Metal3 density (M3.j) | 35% or more | 36.02% (35.54% in run 23) | sign-off run 24 |
+| DRC | clean | front- and back-end rules and wells: 0 markers; M3.j passes; window density: 53 windows over the notch on Activ and Metal1 to Metal5 fail as the deck counts them, 28.2% or more over the part inside the L; six `tool:` rows | sign-off run 27 (52 windows in run 24) |
+| Global Metal3 density (M3.j) | 35% or more | pass: no M3.j marker in run 27; 36.02% in run 24 | sign-off runs 24 and 27 |
 | Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.19% (Activ), 52 windows | run 27, `make check-density` |
-| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 24, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | run 24: pass 7 of 7 in the whole run (1,395 of 109,157 compare points on 20,000 random cycles); run 27: error, its random cycles changed none of the 56 registers behind the retimed arrays (`ceq:rtl:run` in `signoff/pending`) | sign-off runs 24 and 27 |
-| Routing check (sign-off) | no marker, open or short | pass, 6 of 6 | sign-off runs 23 and 24 |
-| Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off run 24 |
+| Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 27, gatesim 24 of 24 |
+| RTL against the routed netlist (sign-off) | match | run 24: pass 7 of 7 in the whole run (1,395 of 109,157 compare points on 20,000 random cycles); run 27: open in the whole run and alone, no counterexample, but its random cycles changed none of the 56 registers left behind the retimed lists (`ceq:rtl:run` in `signoff/pending`) | sign-off runs 24 and 27 |
+| Routing check (sign-off) | no marker, open or short | pass, 6 of 6 | sign-off runs 24 and 27 |
+| Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off runs 24 and 27 |
 
 Every open item with its figure is in `signoff/pending`, and `runs/README.rst` holds the table of runs with a record
 of each. The RTL was first frozen at commit fd16b9e, with 167,171 synthesized cells (2.943 mm2 of cells, 4.467 mm2
