@@ -61,17 +61,6 @@ names  = ["hburst", "hprot", "htrans[0]"]
 reason = "the AHB-Lite slave ignores burst type and protection, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
 
 # ---------------------------------------------------------------- equivalence
-# Layout repair rebuilds some cones with the scheduler's lane control bits, so
-# these registers match the synthesized netlist only in reachable states, and
-# synthesis joins the lanes' control inputs and some scheduler counters with
-# equal registers. The project's own proof (make equiv) shows the routed
-# netlist sequentially equal to the RTL from reset.
-[[retimed]]
-registers = ["u_sched.lane_ctl", "g_pair[*].g_lane[*].u_lane.s1_conj", "g_pair[*].g_lane[*].u_lane.ctl",
-             "u_sched.res_booked", "u_sched.g_pair[*].op_pos", "u_sched.g_pair[*].op_seg", "u_sched.g_pair[*].op_q",
-             "u_sched.g_pair[*].op_p"]
-reason    = "next-state logic rebuilt by layout repair, or registers that synthesis joined with equal ones (run 17's rtl check found 326 of them with no partner); equal from reset by the project's own sequential proof"
-
 # group_fresh resets to 1. With no set flop in use, synthesis holds it as its
 # complement in a reset flop, which the check does not pair; run 18's rtl check
 # then found these seven next states different. The project's own proof (make
