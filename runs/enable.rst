@@ -310,7 +310,32 @@ left to its random cycles, lane control bits among them, none of which
 changed. In the whole run on run 24 the check passed with 1,395 compare
 points on its random cycles. The lanes' control registers move only once AHB
 writes have enabled the block; in ``make probe-random`` random traffic on every
-port moved lane 0's control register in 6 of 64 seeds of 20,000 cycles. Why
-the check's random cycles moved none of them is not known. The project's own
-sequential proof (``make equiv``) shows the routed netlist equal to the RTL
-from reset.
+port moved lane 0's control register in 6 of 64 seeds of 20,000 cycles.
+Section 8 gives the cause.
+
+8 The rtl check with the stale retimed entry taken out
+======================================================
+
+The first ``[[retimed]]`` entry of ``signoff/ceq.toml`` dated from run 17,
+when synthesis still joined equal registers and layout repair rebuilt cones
+of the lanes' control bits: the scheduler's lane control, the lanes'
+``ctl`` and ``s1_conj``, ``res_booked`` and the operand registers of each
+pair. Synthesis now keeps every register under its own name, and the check
+pairs these. Listing them only put what they feed (the lanes' ``ctl_q``
+among the 56) on the check's random cycles, which moved none of it.
+
+A run of the rtl check alone on run 27 with a scratch copy of the
+configuration, that entry taken out, passed every item but the pending row,
+which then had nothing under it. Commit e6a8d36 takes the entry and the row
+out, and the rtl check alone on run 27 at that commit passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2632 s
+           note: not a full proof: 1393 of 108899 compare points rest on 20000 random cycles (g_pair[0].g_lane[0].u_lane.p_ii[10], g_pair[0].g_lane[0].u_lane.p_ii[11], g_pair[0].g_lane[0].u_lane.p_ii[12] and 1390 more)
+
+(``signoff run signoff/ceq.toml -j 3 --only rtl --out build/signoff/rtl27``,
+44 minutes.) With the whole run of section 7, every check but drc has now
+passed on run 27, but not in one run: a whole run with the shorter list has
+not been made. The two remaining entries (``group_fresh`` and what it feeds,
+and the three arrays written at a computed index) were not tried without.

@@ -23,11 +23,13 @@ passed; open: rtl, drc`. It passed lock, design, size, structure, equivalence, p
 LVS, coverage, gate-level simulation, antennas, power, IR drop, mutants, parasitics, electrical, corners, slack in
 every mode and corner, macros, exceptions, constrained, clocks, sdc, routing and goals.
 
-Both open checks are listed in `signoff/pending`. rtl: its proof part found no counterexample, but its random cycles
-changed none of the 56 registers left behind the retimed lists (lane control bits among them), as on runs 22 and 23;
-on run 24, whose RTL differs only in the mend above, the same lists passed. The cause in the check's random cycles is
-not known, and the project's own sequential proof (`make equiv`) shows the routed netlist equal to the RTL from reset.
-drc: its front- and back-end rules and wells find no marker, and only six window rules fail, in 53 windows of 800 um
+rtl was open in that run: its proof part found no counterexample, but its random cycles changed none of the 56
+registers left behind the retimed lists (lane control bits among them). The cause was the first retimed entry, kept
+from run 17, which named scheduler and lane registers that the check now pairs, so what they feed rested on the check's
+random cycles, which moved none of it. Commit e6a8d36 takes that entry out, and the rtl check alone on run 27 then passed
+7 of 7 (`signoff run signoff/ceq.toml -j 3 --only rtl --out build/signoff/rtl27`, 44 minutes, 1,393 of 108,899
+compare points on 20,000 random cycles); a whole run with the shorter list has not been made. drc is open and listed
+in `signoff/pending`: its front- and back-end rules and wells find no marker, and only six window rules fail, in 53 windows of 800 um
 on Activ and Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its whole area, counting
 the notch as empty, while its own figure for each, over the part inside the L, reads 28.2% or more against 25%. Those
 six rows start with `tool:`, and the project's own check `make check-density` stands in for them: it measures all 52
@@ -70,7 +72,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Global Metal3 density (M3.j) | 35% or more | pass: no M3.j marker in run 27; 36.02% in run 24 | sign-off runs 24 and 27 |
 | Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.19% (Activ), 52 windows | run 27, `make check-density` |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 27, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | run 24: pass 7 of 7 in the whole run (1,395 of 109,157 compare points on 20,000 random cycles); run 27: open in the whole run and alone, no counterexample, but its random cycles changed none of the 56 registers left behind the retimed lists (`ceq:rtl:run` in `signoff/pending`) | sign-off runs 24 and 27 |
+| RTL against the routed netlist (sign-off) | match | run 24: pass 7 of 7 in the whole run (1,395 of 109,157 compare points on 20,000 random cycles); run 27: open in the whole run, its random cycles changing none of the 56 registers left behind the retimed lists; with the stale first entry taken out (commit e6a8d36), pass 7 of 7 alone (1,393 of 108,899 compare points on 20,000 random cycles) | sign-off run 24; run 27, whole run and `--only rtl` |
 | Routing check (sign-off) | no marker, open or short | pass, 6 of 6 | sign-off runs 24 and 27 |
 | Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off runs 24 and 27 |
 
