@@ -237,13 +237,13 @@ unit:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 # The solver's SINR loss against floating-point CG at every lane count, 1,350
-# channel draws each (Specification, section 2.5); fails over a stated bound
+# channel draws each (Specification, section 2.5); fails over a stated figure
 LOSS_JOBS ?= 8
 .PHONY: loss
 loss:
 	mkdir -p build
 	cd model && OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 loss.py --jobs $(LOSS_JOBS) > ../build/loss.log 2>&1; \
-	  status=$$?; grep '^LOSS' ../build/loss.log || tail -20 ../build/loss.log; exit $$status
+	  status=$$?; grep '^ECN0\|^LOSS' ../build/loss.log || tail -20 ../build/loss.log; exit $$status
 
 signoff-bench:
 	signoff run signoff/ceq.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bench

@@ -241,45 +241,57 @@ negative). The length of a vector is the largest length of its parts.
 |                        | weights are 0 and sh = 0 when gamma is not positive.                                         |
 +------------------------+----------------------------------------------------------------------------------------------+
 
-With these rules the output SINR of the fixed-point solver stays within the
-bound below of floating-point eight-iteration conjugate gradient on the same R
-and h, by lane count and SNR. Each bound is the largest loss of the model's loss
-run (``make loss``) rounded up to 0.01 dB. The run takes 450 channel draws at
-each lane count and SNR (static, Pedestrian A and Vehicular A, 150 seeds each),
-sums R over the batches of that lane count's plan (section 3.4) and h over the
-whole slot, measures the SINR over the next three slots, and fails when a loss
-exceeds its bound. 16 lanes have the batch plan of 14 lanes and the same
-figures.
+The table below gives the loss of output SINR of the fixed-point solver against
+floating-point eight-iteration conjugate gradient on the same R and h, by lane
+count and by Ec/N0 at each antenna: the chip energy of the cell's whole
+downlink (pilot and data, summed over the channel's paths) over the density of
+the white noise, both at the antenna connector (the ratio of received downlink
+power spectral density to noise power spectral density that 3GPP calls
+Ior/Ioc). Where no draw of the run lost more than 1 dB, the figure is a bound:
+the SINR of the fixed-point solver stays within it of conjugate gradient. At 6
+lanes, and at 8 and 10 lanes at 20 dB, the figure is not a bound but only the
+largest loss of the run, for the reason given below the table. No figure is
+stated between the rows or outside them.
+
+Each figure is the largest loss of the model's loss run (``make loss``) rounded
+up to 0.01 dB. The run takes 450 channel draws at each lane count and Ec/N0
+(static, Pedestrian A and Vehicular A, 150 seeds each). It draws the noise so
+that Ec/N0 at each antenna is the row's, on average over the draws in the
+fading channels, and prints the Ec/N0 that it drew. It sums R over the batches
+of that lane count's plan (section 3.4) and h over the whole slot, measures the
+SINR over the next three slots, and fails when a loss exceeds its figure. 16
+lanes have the batch plan of 14 lanes and the same figures.
 
 =====  =====  =====  =====  ===============  ===============  =================
-LANES  0 dB   10 dB  20 dB  Draws of 1,350   Draws of 1,350   Chips in R a slot
-                            over 0.1 dB      over 1 dB
+LANES  Ec/N0  Ec/N0  Ec/N0  Draws of 1,350   Draws of 1,350   Chips in R a slot
+       0 dB   10 dB  20 dB  over 0.1 dB      over 1 dB
 =====  =====  =====  =====  ===============  ===============  =================
-6      6.80   6.20   14.82  33               27               426
-8      0.02   0.05   7.75   4                1                828
-10     0.01   0.02   0.09   0                0                1,230
-12     0.01   0.03   0.18   4                0                1,632
-14     0.01   0.02   0.23   1                0                2,048
-16     0.01   0.02   0.23   1                0                2,048
+6      1.75   10.60  14.41  63               56               426
+8      0.03   0.07   20.66  4                1                828
+10     0.06   0.06   16.03  6                1                1,230
+12     0.03   0.04   0.12   2                0                1,632
+14     0.04   0.06   0.19   1                0                2,048
+16     0.04   0.06   0.19   1                0                2,048
 =====  =====  =====  =====  ===============  ===============  =================
 
-At 10 lanes and more no draw loses more than 0.23 dB. At 6 and 8 lanes the
-loss has a long tail: most draws lose less than 0.1 dB, but in a few the
-fixed-point iteration breaks down and loses several dB. There the bound is only
-the largest loss of these draws, and more draws can find a larger one.
+Where the figure is a bound, no draw loses more than 0.19 dB. At 6 lanes, and
+at 8 and 10 lanes at 20 dB, the loss has a long tail: most draws lose less than
+0.1 dB, but in a few the fixed-point iteration breaks down and loses several
+dB, up to 20.66 dB in one draw at 8 lanes. There more draws can find a larger
+loss. A figure that is a bound rests on 450 draws, so a breakdown rarer than
+about one draw in 450 would not have been seen.
 
 R is summed from lag products over the batch chips rather than formed as a Gram
 matrix, so it need not be positive definite, and conjugate gradient on it is
-sensitive to rounding. In the draw that loses most at 6 lanes (Pedestrian A,
-20 dB, seed 147) R has 19 negative eigenvalues, the smallest -2.3% of the
-largest (-0.2% with the 2,048 chips of 14 lanes), and in the one that loses
-most at 8 lanes (Vehicular A, 20 dB, seed 111) 18, the smallest -2.5% (-0.06%
-at 14 lanes). In the draw that loses most at each SNR at 6 lanes, and at 20 dB
-at 8 lanes, the fixed-point iteration meets p^H q <= 0 in two of its eight
-iterations, where the divide gives zero and x does not move. The 6-lane covariance also limits
-the equalizer itself: over the 20 dB draws the mean output SINR of
-floating-point conjugate gradient is -0.2 dB at 6 lanes, 6.6 dB at 8 lanes and
-8.4 dB at 14 lanes.
+sensitive to rounding. In the draw that loses most at
+20 dB, R has 22 negative eigenvalues at 6 lanes (static, seed 150), the
+smallest -1.74% of the largest, 24 at 8 lanes (Vehicular A, seed 111), the
+smallest -2.77%, and 9 at 10 lanes (Pedestrian A, seed 15), the smallest
+-0.64%. In each of these three the fixed-point iteration meets p^H q <= 0 in
+two of its eight iterations, where the divide gives zero and x does not move.
+The 6-lane covariance also limits the equalizer itself: over the 20 dB draws
+the mean output SINR of floating-point conjugate gradient is -0.5 dB at 6
+lanes, 6.2 dB at 8 lanes, 7.9 dB at 10 lanes and 8.8 dB at 14 lanes.
 
 2.6 Word widths and rounding
 ----------------------------

@@ -28,18 +28,22 @@ CHANNELS = {
     "pedestrian_a": ([0.0, 110.0, 190.0, 410.0], [0.0, -9.7, -19.2, -22.8]),
     "vehicular_a": ([0.0, 310.0, 710.0, 1090.0, 1730.0, 2510.0], [0.0, -1.0, -9.0, -10.0, -15.0, -20.0]),
 }
-SNR_DB = [0.0, 10.0, 20.0]
+# Ec/N0 at each antenna in dB: the chip energy of the whole cell (pilot and
+# data, summed over the paths) over the density of the white noise, both at the
+# antenna (Ior/Ioc of 3GPP TS 25.101); in the fading channels the mean over
+# the draws
+ECN0_DB = [0.0, 10.0, 20.0]
 SEEDS = 150
 EVAL_SLOTS = 4
-# Stated bound in dB of the loss against eight-iteration CG, by lane count and
-# SNR (Specification, section 2.5): the largest loss of this run, rounded up
+# Stated figure in dB of the loss against eight-iteration CG, by lane count and
+# Ec/N0 (Specification, section 2.5): the largest loss of this run, rounded up
 LOSS_BOUND_DB = {
-    6:  {0.0: 6.80, 10.0: 6.20, 20.0: 14.82},
-    8:  {0.0: 0.02, 10.0: 0.05, 20.0: 7.75},
-    10: {0.0: 0.01, 10.0: 0.02, 20.0: 0.09},
-    12: {0.0: 0.01, 10.0: 0.03, 20.0: 0.18},
-    14: {0.0: 0.01, 10.0: 0.02, 20.0: 0.23},
-    16: {0.0: 0.01, 10.0: 0.02, 20.0: 0.23},
+    6:  {0.0: 1.75, 10.0: 10.60, 20.0: 14.41},
+    8:  {0.0: 0.03, 10.0: 0.07, 20.0: 20.66},
+    10: {0.0: 0.06, 10.0: 0.06, 20.0: 16.03},
+    12: {0.0: 0.03, 10.0: 0.04, 20.0: 0.12},
+    14: {0.0: 0.04, 10.0: 0.06, 20.0: 0.19},
+    16: {0.0: 0.04, 10.0: 0.06, 20.0: 0.19},
 }
 
 
@@ -93,8 +97,14 @@ def root_raised_cosine_taps(span):
     return out / np.sqrt(np.sum(out ** 2))
 
 
-def received(channel, snr_db, rng, first, last):
-    """Samples s_u[n] for chips first..last-1, both antennas, 12-bit."""
+def received(channel, ecn0_db, rng, first, last):
+    """Samples s_u[n] for chips first..last-1, both antennas, 12-bit, and the
+    Ec/N0 drawn at each antenna (linear).
+
+    The signal is drawn after the receive filter, as raised-cosine pulses of
+    peak 1 carrying chips of mean energy 1, and the noise as white noise
+    through the unit-energy root-raised-cosine receive filter. The noise
+    variance per sample after the filter is then N0 / Ec."""
     delays, powers = CHANNELS[channel]
     margin = 24
     chips = np.arange(first - margin, last + margin)
@@ -109,21 +119,29 @@ def received(channel, snr_db, rng, first, last):
     samples = np.zeros((2, times.size), dtype=complex)
     gains = np.sqrt(10.0 ** (np.array(powers) / 10.0))
     gains = gains / np.sqrt(np.sum(gains ** 2))
+    fades = []
     for a in range(2):
         fade = (rng.standard_normal(len(delays)) + 1j * rng.standard_normal(len(delays))) / np.sqrt(2.0)
         if channel == "static":
             fade = np.ones(1, dtype=complex) * np.exp(1j * rng.uniform(0, 2 * np.pi))
+        fades.append(fade)
         for d_ns, g, f in zip(delays, gains, fade):
             tau = d_ns / CHIP_NS
             for n in range(chips.size):
                 lo = max(0, 2 * n - 24)
                 hi = min(times.size, 2 * n + 25)
                 samples[a, lo:hi] += g * f * tx[n] * raised_cosine(times[lo:hi] - n - tau)
-    noise_var = 10.0 ** (-snr_db / 10.0)
+    noise_var = 10.0 ** (-ecn0_db / 10.0)
     rrc = root_raised_cosine_taps(8)
+    ecn0 = []
+    chip_energy = np.mean(np.abs(tx) ** 2)
     for a in range(2):
         white = (rng.standard_normal(times.size) + 1j * rng.standard_normal(times.size)) * np.sqrt(noise_var / 2.0)
-        samples[a] += np.convolve(white, rrc, mode="same") * np.sqrt(2.0)
+        noise = np.convolve(white, rrc, mode="same")
+        samples[a] += noise
+        path_energy = np.sum(np.abs(gains * fades[a]) ** 2)
+        inner = noise[rrc.size:-rrc.size]
+        ecn0.append(chip_energy * path_energy / np.mean(np.abs(inner) ** 2))
     scale = RMS_TARGET / np.sqrt(np.mean(np.abs(samples) ** 2) / 2.0)
     quant = np.clip(np.round(samples.real * scale), -2048, 2047) + 1j * np.clip(np.round(samples.imag * scale), -2048, 2047)
 
@@ -132,7 +150,7 @@ def received(channel, snr_db, rng, first, last):
         phase, ant = u >> 1, u & 1
         s[u] = {int(c): complex(quant[ant, 2 * idx + phase]) for idx, c in enumerate(chips)}
     sent = {int(c): tx[idx] for idx, c in enumerate(chips)}
-    return s, frame_code, sent
+    return s, frame_code, sent, ecn0
 
 
 # ----------------------------------------------------------------------------
@@ -224,10 +242,10 @@ def measured_sinr(v, x, chips):
     return abs(gain) ** 2 * np.mean(np.abs(chips) ** 2) / np.mean(np.abs(error) ** 2)
 
 
-def run_case(channel, snr_db, seed, plans):
+def run_case(channel, ecn0_db, seed, plans):
     """Losses of one channel draw for each lane count's batch plan."""
     rng = np.random.default_rng(seed)
-    s, code, sent = received(channel, snr_db, rng, -LAGS, EVAL_SLOTS * SLOT_CHIPS)
+    s, code, sent, ecn0 = received(channel, ecn0_db, rng, -LAGS, EVAL_SLOTS * SLOT_CHIPS)
     h_entries = slot_channel(s, code, 0)
     h_hat = channel_vector(h_entries) / SLOT_CHIPS
     run = range(SLOT_CHIPS, EVAL_SLOTS * SLOT_CHIPS)
@@ -238,11 +256,14 @@ def run_case(channel, snr_db, seed, plans):
     results = {}
     for lanes, plan in plans.items():
         cov_entries = slot_covariance(s, 0, plan)
-        weights, shift = solve.solve_slot(cov_entries, h_entries)
+        trace = solve.solve_trace(cov_entries, h_entries)
+        shift = trace["shift"]
         cov = full_matrix(cov_entries)
         v_lmmse = np.linalg.solve(cov, h_hat)
         v_cg = float_cg(cov, h_hat, solve.ITERATIONS)
-        w = np.array([weights[i >> 1][i & 1] for i in range(64)])
+        w = np.array([complex(trace["weights"][i >> 1][i & 1].real, trace["weights"][i >> 1][i & 1].imag)
+                      for i in range(64)])
+        eig = np.linalg.eigvalsh(cov)
         results[lanes] = {
             "ideal_db": ideal_db,
             "lmmse_db": 10 * np.log10(measured_sinr(v_lmmse, x, chips)),
@@ -251,8 +272,11 @@ def run_case(channel, snr_db, seed, plans):
             "gain": np.real(np.dot(w, h_hat)) / 2.0 ** shift,
             "shift": shift,
             "peak": max(max(abs(int(z.real)), abs(int(z.imag))) for z in w),
+            "negative": int(np.sum(eig < 0)),
+            "lowest": eig[0] / eig[-1],
+            "stalls": sum(1 for step in trace["iterations"] if step["sigma"] <= 0),
         }
-    return channel, snr_db, seed, results
+    return channel, ecn0_db, seed, ecn0, results
 
 
 def batch_plans(lanes_list):
@@ -277,18 +301,21 @@ def main(argv):
         if lanes not in LOSS_BOUND_DB:
             raise SystemExit(f"loss: no bound is stated for {lanes} lanes")
     plans = batch_plans(args.lanes)
-    cases = [(channel, snr_db, seed, plans) for channel in CHANNELS for snr_db in SNR_DB
+    cases = [(channel, ecn0_db, seed, plans) for channel in CHANNELS for ecn0_db in ECN0_DB
              for seed in range(1, args.seeds + 1)]
 
     source = "estimator model" if est is not None else "stand-in scrambling code and estimator"
     print(f"R and h from the {source}; pilot share {PILOT_SHARE:.2f}; target pilot gain {solve.PILOT_GAIN}")
     print("batch plans: " + ", ".join(f"{lanes} lanes {b} / {p} ({b * (SLOT_CHIPS // p)} chips a slot)"
                                       for lanes, (b, p) in plans.items()))
-    print(f"{len(cases)} channel draws: {', '.join(CHANNELS)} at {', '.join(f'{x:g}' for x in SNR_DB)} dB, "
-          f"seeds 1 to {args.seeds}")
+    print(f"{len(cases)} channel draws: {', '.join(CHANNELS)} at Ec/N0 {', '.join(f'{x:g}' for x in ECN0_DB)} dB "
+          f"at each antenna, seeds 1 to {args.seeds}")
     print("SINR in dB measured against the sent chips over three further slots; loss = reference - fixed point")
-    print(f"{'lanes':>5s} {'channel':14s} {'snr':>5s} {'seed':>4s} {'wiener':>7s} {'lmmse':>7s} {'cg8':>7s} "
-          f"{'fixed':>7s} {'loss_lmmse':>10s} {'loss_cg8':>8s} {'gain':>7s} {'shift':>5s} {'peak':>6s}")
+    print("neg: negative eigenvalues of R; low: smallest over largest eigenvalue of R; "
+          "stall: iterations with p^H q <= 0")
+    print(f"{'lanes':>5s} {'channel':14s} {'ec/n0':>5s} {'seed':>4s} {'wiener':>7s} {'lmmse':>7s} {'cg8':>7s} "
+          f"{'fixed':>7s} {'loss_lmmse':>10s} {'loss_cg8':>8s} {'gain':>7s} {'shift':>5s} {'peak':>6s} "
+          f"{'neg':>3s} {'low':>8s} {'stall':>5s}")
 
     if args.jobs > 1:
         import multiprocessing
@@ -299,29 +326,49 @@ def main(argv):
 
     worst = {}
     over = {}
-    for channel, snr_db, seed, results in outcomes:
+    over1 = {}
+    cg_sum = {}
+    drawn = {}
+    for channel, ecn0_db, seed, ecn0, results in outcomes:
+        drawn.setdefault((channel, ecn0_db), []).extend(ecn0)
         for lanes, res in results.items():
             loss_lmmse = res["lmmse_db"] - res["fixed_db"]
             loss_cg = res["cg_db"] - res["fixed_db"]
-            key = (lanes, snr_db)
+            key = (lanes, ecn0_db)
             if key not in worst or loss_cg > worst[key][0]:
-                worst[key] = (loss_cg, channel, seed)
+                worst[key] = (loss_cg, channel, seed, res)
             over[key] = over.get(key, 0) + (loss_cg > 0.1)
-            print(f"{lanes:5d} {channel:14s} {snr_db:5.1f} {seed:4d} {res['ideal_db']:7.2f} {res['lmmse_db']:7.2f} "
+            over1[key] = over1.get(key, 0) + (loss_cg > 1.0)
+            cg_sum[key] = cg_sum.get(key, 0.0) + res["cg_db"]
+            print(f"{lanes:5d} {channel:14s} {ecn0_db:5.1f} {seed:4d} {res['ideal_db']:7.2f} {res['lmmse_db']:7.2f} "
                   f"{res['cg_db']:7.2f} {res['fixed_db']:7.2f} {loss_lmmse:10.3f} {loss_cg:8.3f} "
-                  f"{res['gain']:7.2f} {res['shift']:5d} {res['peak']:6d}")
+                  f"{res['gain']:7.2f} {res['shift']:5d} {res['peak']:6d} "
+                  f"{res['negative']:3d} {res['lowest']:8.4f} {res['stalls']:5d}")
+
+    for (channel, ecn0_db), values in drawn.items():
+        print(f"ECN0 {channel:14s} {ecn0_db:4g} dB drawn: mean at each antenna {10 * np.log10(np.mean(values)):.2f} dB "
+              f"over {len(values)} antennas, {10 * np.log10(min(values)):.2f} to {10 * np.log10(max(values)):.2f} dB")
 
     status = 0
     draws = len(CHANNELS) * args.seeds
     for lanes in args.lanes:
-        for snr_db in SNR_DB:
-            loss_cg, channel, seed = worst[(lanes, snr_db)]
-            bound = LOSS_BOUND_DB[lanes][snr_db]
+        for ecn0_db in ECN0_DB:
+            key = (lanes, ecn0_db)
+            loss_cg, channel, seed, res = worst[key]
+            print(f"WORST {lanes:2d} lanes {ecn0_db:4g} dB: {channel} seed {seed}, R has {res['negative']} negative "
+                  f"eigenvalues, the smallest {100 * res['lowest']:.2f}% of the largest; "
+                  f"p^H q <= 0 in {res['stalls']} of {solve.ITERATIONS} iterations; "
+                  f"mean SINR of 8-iteration CG over the {draws} draws {cg_sum[key] / draws:.2f} dB")
+    for lanes in args.lanes:
+        for ecn0_db in ECN0_DB:
+            key = (lanes, ecn0_db)
+            loss_cg, channel, seed, res = worst[key]
+            bound = LOSS_BOUND_DB[lanes][ecn0_db]
             verdict = "within" if loss_cg <= bound else "OVER"
             if loss_cg > bound:
                 status = 1
-            print(f"LOSS {lanes:2d} lanes {snr_db:4g} dB: worst {loss_cg:.4f} dB against 8-iteration CG "
-                  f"({channel} seed {seed}), {over[(lanes, snr_db)]} of {draws} draws over 0.1 dB, "
+            print(f"LOSS {lanes:2d} lanes {ecn0_db:4g} dB: worst {loss_cg:.4f} dB against 8-iteration CG "
+                  f"({channel} seed {seed}), {over[key]} and {over1[key]} of {draws} draws over 0.1 and 1 dB, "
                   f"{verdict} the stated {bound:.2f} dB")
     print("LOSS PASS" if status == 0 else "LOSS FAIL")
     return status
