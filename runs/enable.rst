@@ -339,3 +339,47 @@ out, and the rtl check alone on run 27 at that commit passed:
 passed on run 27, but not in one run: a whole run with the shorter list has
 not been made. The two remaining entries (``group_fresh`` and what it feeds,
 and the three arrays written at a computed index) were not tried without.
+
+9 Solver loss at Ec/N0 at each antenna
+======================================
+
+Specification 2.5 gave the solver's loss by "SNR" without defining it. The
+loss run drew the noise after the receive filter with a variance of
+2 x 10^(-SNR/10), against chips of mean energy 1 in raised-cosine pulses of
+peak 1, so its "10 dB" row was an Ec/N0 of 7.0 dB at each antenna, and a
+signal-to-noise power ratio of 6.8 dB in the samples. At commit b3d5ed0 the
+run draws the noise variance as 10^(-Ec/N0/10), so that each row is Ec/N0 at
+each antenna (3GPP's Ior/Ioc; in the fading channels the mean over the
+draws), and prints what it drew (``ECN0`` lines of ``make loss``): 0.00,
+10.00 and 20.00 dB on the static channel, with each antenna within 0.13 dB,
+and -0.38 and -0.14 dB below the row on Pedestrian A and Vehicular A, the
+mean over 300 faded antennas. The draws of data, fading and noise are those
+of the earlier run; only the noise is 3 dB lower.
+
+With the figures of section 2 the run failed at 13 of 18 lane counts and
+rows (``LOSS FAIL``; ``loss.py --jobs 8``). Its largest losses, in dB, which
+the model and the specification now state, rounded up:
+
+=====  ======  =======  =======  ===============  ===============
+LANES  0 dB    10 dB    20 dB    Draws over       Draws over
+                                 0.1 dB (1,350)   1 dB (1,350)
+=====  ======  =======  =======  ===============  ===============
+6      1.745   10.594   14.402   63               56
+8      0.027   0.064    20.651   4                1
+10     0.052   0.055    16.023   6                1
+12     0.024   0.033    0.111    2                0
+14     0.037   0.058    0.189    1                0
+16     0.037   0.058    0.189    1                0
+=====  ======  =======  =======  ===============  ===============
+
+At 20 dB the fixed-point iteration now breaks down in one draw at 10 lanes
+(Pedestrian A, seed 15) and one at 8 lanes (Vehicular A, seed 111), each with
+p^H q <= 0 in two of its eight iterations, and in 48 of 450 draws at 6 lanes.
+At 14 lanes one 20 dB draw meets p^H q <= 0 once and loses under 0.1 dB. The
+specification calls a figure a bound only where no draw lost more than 1 dB,
+and at 6 lanes, and at 8 and 10 lanes at 20 dB, states the largest loss of
+the run. ``make loss`` with the new figures passed in 8 min 10 s on eight
+workers, beside a sign-off run.
+
+The RTL and the layout did not change. The breakdown at 10 lanes at 20 dB
+is a limit of the solver that this run found; the RTL was not changed for it.

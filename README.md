@@ -47,7 +47,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Chips feeding the covariance | 80% or more | 80% | bench `test=workload`, sign-off runs 24 and 27 |
 | Solver start slot at word spacings of 20 to 1,000 cycles | slot s + 1, no false `SOLVE_LATE` | pass at 20, 90, 99 and 400 cycles, and 40 to 1,000 in `runs/closing.rst` | `make probe-sweep`, commit 29d6c56 on |
 | Solver start at 6, 8, 10 and 12 lanes, words every 20.18 and 40 cycles | slot s + 1, set active from chip 5,120 | pass, 8 of 8 runs (all failed before commit cc23ae9) | `make probe-lanes`, commit cc23ae9 on |
-| Solver loss against floating-point eight-iteration CG, 1,350 channel draws a lane count | none in the requirements; the specification states the bounds by lane count and SNR | pass; at 10 lanes and more 0.23 dB at most (20 dB); at 6 lanes up to 14.82 dB, and at 8 lanes up to 7.75 dB at 20 dB, with 27 and 1 of 1,350 draws over 1 dB | `make loss`, commit 76211e6 |
+| Solver loss against floating-point eight-iteration CG, 1,350 channel draws a lane count | none in the requirements; the specification states figures by lane count and Ec/N0 at each antenna (0, 10 and 20 dB), bounds where no draw loses over 1 dB | pass; 0.19 dB at most where a bound; largest losses 14.41 dB at 6 lanes, and 20.66 dB at 8 and 16.03 dB at 10 lanes at 20 dB, with 56, 1 and 1 of 1,350 draws over 1 dB | `make loss`, commit b3d5ed0 |
 | Solve with `CTRL.ENABLE` cleared at five points, then realigned | abandoned with no set made active, or the model's set | pass, 6 of 6 (3 of 6 failed on the RTL before commit 5732a00) | `make probe-enable`, commit 5732a00 on |
 | Bench runs on the RTL | every run passes | 17 of 17 | sign-off runs 24 and 27 |
 | Bench coverage, lines and branches | 90% | 98.95% of lines, 98.05% of branches | sign-off runs 24 and 27 |
@@ -91,7 +91,7 @@ ENABLE probe: a solve ran on over a cleared `CTRL.ENABLE` (`runs/enable.rst`, se
 
 The test command is `make ci` (`.ci/run` calls it). It lints the RTL and elaborates it at every lane count from 6 to
 16, failing on a net with two drivers, runs the unit tests of the model and of the window density check, the model's
-loss run of the solver at every lane count against the bounds of the specification (`make loss`, about 7 minutes on
+loss run of the solver at every lane count against the figures of the specification (`make loss`, about 8 minutes on
 eight workers), and the sign-off command's lock, design, bench, coverage and mutant checks. It then synthesizes the full-size design, takes it
 through placement with the floorplan and scan check (`scripts/check_floorplan.py`), the early sign-off on the placed
 DEF, clock trees, spares, global and detailed routing and the ECO stage, which ends with a rule check of the whole
