@@ -383,3 +383,39 @@ workers, beside a sign-off run.
 
 The RTL and the layout did not change. The breakdown at 10 lanes at 20 dB
 is a limit of the solver that this run found; the RTL was not changed for it.
+
+10 Second whole sign-off run on run 27
+======================================
+
+A second whole run on run 27's filled GDS, with the retimed list of commit
+e6a8d36 (``signoff run signoff/ceq.toml -j 3 --record --out
+build/signoff/run27w2``, at commit cbe9b25), started at 20:05 and ended
+2 h 57 min later. Memory peaked at 41.2 GB with the loss run of section 9
+beside it. Only drc is open, on the six window rules of ``signoff/pending``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN ceq (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  drc          3 of 9 items passed, 5197 s
+   PASS  bench        17 of 17 items passed, 5197 s
+   PASS  slack        63 of 63 items passed, 6215 s
+   PASS  mutants      2 of 2 items passed, 7546 s
+   PASS  rtl          7 of 7 items passed, 9228 s
+           note: behind [[retimed]], and never changed in the random cycles: u_est.fifo_buffer[0][0], u_est.fifo_buffer[0][1], u_est.fifo_buffer[0][2], u_est.fifo_buffer[0][3], u_est.fifo_buffer[1][0] and 10 more
+           note: not a full proof: 2030 of 108806 compare points rest on 20000 random cycles (g_pair[0].g_lane[0].u_lane.p_ii[10], g_pair[0].g_lane[0].u_lane.p_ii[11], g_pair[0].g_lane[0].u_lane.p_ii[12] and 2027 more)
+   PASS  routing      6 of 6 items passed, 10761 s
+
+Every figure of section 7's table is the same in this run: setup +0.046 ns
+and hold +0.082 ns, 28 of 28 electrical items with 44.1 fF on the most loaded
+SRAM read output, IR drop 1.37% on VDD and 0.96% on VSS, 17 of 17 bench runs
+with 98.95% of lines and 98.05% of branches, 26 of 30 and 19 of 20 mutants
+with the same five survivors, 24 of 24 gate-level runs, and the same 53
+density windows (9 on Activ, 9, 10, 11, 7 and 7 on Metal1 to Metal5), which
+the drc check failed at the same places. ``runs/signoff.csv``, which
+``--record`` writes, did not change.
+
+The rtl check passed, but 15 registers behind the retimed list, the
+estimator's FIFO words among them, never changed in its random cycles, so
+their equality rests on the project's own sequential proof (``make equiv``)
+alone. The alone run of section 8 put 1,393 of 108,899 compare points on the
+random cycles; this run put 2,030 of 108,806 there.

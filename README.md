@@ -13,28 +13,26 @@ Routed layout of run 27 (commit 3fda7c6, drawn by `make picture-routed`): the L 
 northeast notch blocked and the chip output pins on its west edge, the SRAM strips along the edges with their channels
 open at both ends, and the east stack of covariance and channel banks.
 
-**The design is not signed off.** A probe of `CTRL.ENABLE` cleared during a solve found that a solve which started in
-slot 0 ran on over the cleared `ENABLE` and made active a set whose 128 words all differed from the model's, or hung
-for a slot (`make probe-enable`). Commit 5732a00 mends it: the solver now abandons a solve when the block loses
-alignment. Run 27 (commit 3fda7c6) is the layout of that RTL, and every own check passes on it. The whole sign-off run
-on its filled GDS (commit c9f8e2b, `signoff run signoff/ceq.toml -j 3 --record --out build/signoff/run27w`, 2 h 57 min
-on three cores, peak 48.2 GB of memory with a second job beside it) ended `SIGNOFF OPEN ceq (not signed off): 27
-passed; open: rtl, drc`. It passed lock, design, size, structure, equivalence, placement, crossings, grid, bench,
-LVS, coverage, gate-level simulation, antennas, power, IR drop, mutants, parasitics, electrical, corners, slack in
-every mode and corner, macros, exceptions, constrained, clocks, sdc, routing and goals.
+**The design is not signed off.** The last whole sign-off run, on run 27's filled GDS at commit cbe9b25
+(`signoff run signoff/ceq.toml -j 3 --record --out build/signoff/run27w2`, 2 h 57 min on three cores, peak 41.2 GB of
+memory), ended `SIGNOFF OPEN ceq (not signed off): 28 passed; open: drc`. Every other check passed in that one run:
+lock, design, size, structure, antennas, grid, placement, equivalence, LVS, coverage, crossings, bench, gate-level
+simulation, macros, power, parasitics, electrical, corners, slack in every mode and corner, IR drop, mutants,
+exceptions, constrained, clocks, sdc, rtl, routing and goals. Its figures match those of the first whole run on run 27
+(commit c9f8e2b) wherever both passed. In that first run rtl was also open, because a stale retimed entry left lane
+control registers to the check's random cycles, which moved none of them. Commit e6a8d36 takes that entry out.
 
-rtl was open in that run: its proof part found no counterexample, but its random cycles changed none of the 56
-registers left behind the retimed lists (lane control bits among them). The cause was the first retimed entry, kept
-from run 17, which named scheduler and lane registers that the check now pairs, so what they feed rested on the check's
-random cycles, which moved none of it. Commit e6a8d36 takes that entry out, and the rtl check alone on run 27 then passed
-7 of 7 (`signoff run signoff/ceq.toml -j 3 --only rtl --out build/signoff/rtl27`, 44 minutes, 1,393 of 108,899
-compare points on 20,000 random cycles); a whole run with the shorter list has not been made. drc is open and listed
-in `signoff/pending`: its front- and back-end rules and wells find no marker, and only six window rules fail, in 53 windows of 800 um
-on Activ and Metal1 to Metal5 that overlap the empty notch. The deck divides each window by its whole area, counting
-the notch as empty, while its own figure for each, over the part inside the L, reads 28.2% or more against 25%. Those
-six rows start with `tool:`, and the project's own check `make check-density` stands in for them: it measures all 52
-windows over the L and passes, with 28.19% as its lowest on run 27. The runs of this layout are recorded in
-`runs/enable.rst`, the ones before in `runs/faults.rst` and `runs/closing.rst`.
+drc is open and listed in `signoff/pending`. Its front- and back-end rules and wells find no marker, and only six
+window rules fail, in 53 windows of 800 um on Activ and Metal1 to Metal5 that overlap the empty notch. The deck divides
+each window by its whole area, counting the notch as empty, while its own figure for each, over the part inside the L,
+reads 28.2% or more against 25%. Those six rows start with `tool:`, and the project's own check `make check-density`
+stands in for them: it measures all 52 windows over the L and passes, with 28.19% as its lowest on run 27. Both whole
+runs on run 27 failed the same windows.
+
+Run 27 (commit 3fda7c6) is the layout of the RTL frozen at commit 5732a00, whose solver abandons a solve when the block
+loses alignment, a fault that a probe of `CTRL.ENABLE` cleared during a solve found (`make probe-enable`). Every own
+check passes on it. The runs of this layout are recorded in `runs/enable.rst`, the ones before in `runs/faults.rst` and
+`runs/closing.rst`.
 
 ## Targets
 
@@ -72,7 +70,7 @@ Figures are at the slow corner (1.08 V, 125 C) unless marked. Runs are listed in
 | Global Metal3 density (M3.j) | 35% or more | pass: no M3.j marker in run 27; 36.02% in run 24 | sign-off runs 24 and 27 |
 | Window density, 800 um windows over the L (own check standing in for the six `tool:` rows) | 25% to 65% (Activ), 75% (metals) | pass: lowest 28.19% (Activ), 52 windows | run 27, `make check-density` |
 | Memory BIST in the final netlist | 21 memories pass | pass: every bench run, `test=mbist` included, on the synthesized and routed netlists | sign-off run 27, gatesim 24 of 24 |
-| RTL against the routed netlist (sign-off) | match | run 24: pass 7 of 7 in the whole run (1,395 of 109,157 compare points on 20,000 random cycles); run 27: open in the whole run, its random cycles changing none of the 56 registers left behind the retimed lists; with the stale first entry taken out (commit e6a8d36), pass 7 of 7 alone (1,393 of 108,899 compare points on 20,000 random cycles) | sign-off run 24; run 27, whole run and `--only rtl` |
+| RTL against the routed netlist (sign-off) | match | pass 7 of 7 in the second whole run on run 27 (2,030 of 108,806 compare points on 20,000 random cycles; 15 registers behind the retimed list, the estimator's FIFO words among them, never changed in those cycles); open in the first, before commit e6a8d36; run 24: pass 7 of 7 | sign-off runs 24 and 27 |
 | Routing check (sign-off) | no marker, open or short | pass, 6 of 6 | sign-off runs 24 and 27 |
 | Clocks and constraints (sign-off) | pass | pass: clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sign-off runs 24 and 27 |
 
