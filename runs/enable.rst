@@ -417,5 +417,5 @@ the drc check failed at the same places. ``runs/signoff.csv``, which
 The rtl check passed, but 15 registers behind the retimed list, the
 estimator's FIFO words among them, never changed in its random cycles, so
 their equality rests on the project's own sequential proof (``make equiv``)
-alone. The alone run of section 8 put 1,393 of 108,899 compare points on the
-random cycles; this run put 2,030 of 108,806 there.
+alone. The rtl check run alone in section 8 put 1,393 of 108,899 compare
+points on the random cycles; this run put 2,030 of 108,806 there.
