@@ -96,8 +96,8 @@ DEF, clock trees, spares, global and detailed routing and the ECO stage, which e
 routed database. It fails on a marker of that check or a negative slack that `signoff/pending` does not list
 (`scripts/check_route.py`), fills the metal and proves the last netlist equal to the RTL. It also runs the slot probe
 at four word spacings (`make probe-sweep`), at 6, 8, 10 and 12 lanes (`make probe-lanes`), and with `CTRL.ENABLE`
-cleared at five points of a solve (`make probe-enable`, six runs of about 40 s). It last passed at commit 45d3912 (`.ci/run` in a
-fresh clone with an empty home), in 50 minutes beside a run of the sign-off's rtl check.
+cleared at five points of a solve (`make probe-enable`, six runs of about 40 s). It last passed at commit 2857c11 (`.ci/run` in a
+fresh clone with an empty home), in 48 minutes with nothing beside it.
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS and the hand-off views, runs the project's
 own checks (`make own-checks`: decap, spares, utilization, the notch and boundary of the GDS, window density over the
